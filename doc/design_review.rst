@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later from the written specification. Each
+row below is a case that failed on the plan as it then stood, with its severity, the fix that the specification now holds,
+and the test or run that covers it. The testbench runs are named by their plusargs (see :doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Strobes fall on odd ``k`` after a core reset. Phase 0 is then the negated tap-weighted sum, training converges to
+       negated taps, and a stored set inverts the trace after about half of all resets.
+     - The parity of ``k`` is forced to 0 at every delayed strobe, so every reference instant is even after every reset.
+       A forced change sets ``STATUS.REALIGNED``.
+     - ``test=parity``: training after core resets at both strobe parities, trained set selected, output sign checked
+       against the model
+   * - DR-2
+     - serious
+     - A tap-set switch in transposed form mixes the old and new sets for ``TAPS-1`` input cycles, so a model that switches
+       at one boundary disagrees with the RTL.
+     - Tap ``i`` switches for samples ``n0 - i`` and later, tap ``TAPS-1`` first and tap 0 last.
+     - ``test=switch``: every output around a mid-traffic switch equals the model with exactly one set, with one boundary
+   * - DR-3
+     - serious
+     - A fixed 16-cycle update interval plus the first update's lead puts the 128th write-back past 2,048 cycles.
+     - The loop is at most 15 cycles, the reciprocal is computed ahead of the loop, and cycle 0 is the acceptance of the
+       training command. Each update logs a cycle stamp.
+     - ``test=workload``: ``FIGURE update_cycles`` and ``FIGURE train_cycles`` against the locked goals
+   * - DR-4
+     - serious
+     - Exact arithmetic makes the 4N delta products about 46 x 13 bits, and the block near 100,000 placed cells at
+       ``TAPS = 6``.
+     - Every width is fixed in the specification, mu is a power of two, the delta multipliers may be shared over two loop
+       cycles, and ``TAPS`` is set from the measured placed count.
+     - First synthesis and placement cell counts by unit, in ``runs/``
+   * - DR-5
+     - serious
+     - A capture that starts two cycles before a strobe puts the first reference at record cycle 2, whose window wraps into
+       the end of the record.
+     - Capture starts on the cycle after a delayed strobe, so references sit at record cycles 15, 31 .. 2,047.
+     - ``test=capture_phase``: captures started at every strobe phase, first updates checked against the model
+   * - DR-6
+     - serious
+     - A core reset while the ring runs lets a write land after the reset, or repeats a request whose acknowledge the reset
+       cut.
+     - The core holds a reset indication until the node acknowledges it. The node refuses requests with RESET meanwhile and
+       drops any open request. After reset the core accepts a request only once it has seen it low. A ring reset alone is
+       handled from the other side.
+     - ``test=resets``: each reset alone in mid-traffic, with a ring access in the first cycle after each reset ends
+   * - DR-7
+     - serious
+     - Saturating the error clips it for extreme taps against a full-scale regressor, which breaks exactness.
+     - The error is kept at its full 30-bit width.
+     - ``test=corners``: full-scale regressor with extreme taps, checked against the model
+   * - DR-8
+     - serious
+     - With the update engine directly north of the banks, half of the keep-out sits over clock-gated engine logic and the
+       monitor reads idle logic.
+     - The macro row lies along the south edge, the main pipeline above it with the equalizers around the keep-out, and the
+       update engine in the northern band.
+     - Floorplan script and layout picture, and the project's floorplan check
+   * - DR-9
+     - serious
+     - A die sized from the synthesized area places near 74%, because scan, hold buffers, the tree and repair add about 20%.
+     - The die is sized for 62% of the expected placed area and checked on the placed design.
+     - The project's utilization figure on each placed run, in ``runs/``
+   * - DR-10
+     - minor
+     - The locked cell limit of 160,000 admits far more than the planned 80,000 cells.
+     - Not changed. The limit is a ceiling. The planned size is held by the measured placed count.
+     - Cell counts in ``runs/`` and the README
+   * - DR-11
+     - minor
+     - An all-zero regressor has no mantissa in [1, 2), so the logged step is undefined.
+     - The step is zero when ``P`` is zero, and the update still counts and is logged.
+     - ``test=corners``: zero record
+   * - DR-12
+     - minor
+     - ``update_cycles`` measured across two records reports the capture gap, and in func the scan ports would be
+       unconstrained.
+     - ``update_cycles`` is measured within one run from the log stamps. In func ``scan_en`` is held by case analysis and
+       the scan ports are cut by commented false paths.
+     - ``test=workload`` figures, and ``signoff run --early`` in func
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - serious
+     - The equalizer's phase-0 output is ``a I - b Q``, but a prediction built from plain ``u = Q`` trains ``+b``, so every
+       trained set is conjugated while the log still shows a small error.
+     - The regressor value paired with the imaginary part is ``-Q``, with 13 bits to hold ``-(-2048)``, in both prediction
+       and update.
+     - ``test=parity``: a record whose best taps are imaginary, trained set selected, output checked against the reference
+   * - DR-14
+     - serious
+     - A core reset shorter than one ``ring_clk`` period is missed by the node, which then waits for an acknowledge forever.
+       A reset sampled late lets a request be performed and then answered with an error.
+     - The core's reset indication is held until the node has acknowledged it, and the core accepts no request meanwhile.
+     - ``test=resets``: core resets shorter than one ring period, and one spanning a ring edge
+   * - DR-15
+     - serious
+     - The ring has no back-pressure, so a second request or a forwarded packet can meet a node's response and be lost.
+     - The interface allows one outstanding request on the whole ring, with a timeout of 256 ``ring_clk`` cycles.
+     - Every bench run keeps to one outstanding request; the rule is stated in :doc:`interface`
+   * - DR-16
+     - serious
+     - The taps before a record's first update are undefined, and reloading a stored 12-bit set every run loses the low
+       eight bits, so a slowly adapting tap never moves.
+     - ``TRAIN_CONFIG.LOAD`` chooses between the retained 20-bit taps and a stored set with the low bits zero.
+     - ``test=corners``: two runs in each start mode, checked against the model
+   * - DR-17
+     - serious
+     - The effect of an invalid sample on filters, capture and training is undefined, so they can disagree.
+     - Every stage and ``k`` advance every cycle, an invalid subband sample enters the filters and capture as zero,
+       ``out_valid`` follows both valids of the centre sample, and an update whose window holds an invalid word has a zero
+       step.
+     - ``test=corners``: invalid samples inside a window and one subband invalid

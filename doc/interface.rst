@@ -248,7 +248,7 @@ All registers are 16 bits wide and live in the ``clk`` domain. Unlisted bits rea
      - Read word bits 15:0, 31:16, 47:32, 63:48, loaded before the response to the read returns
 
 Writes to ``REF_DELAY``, ``MU_SHIFT``, ``TRAIN_CONFIG`` and ``MEM_*`` are always accepted. A training run samples ``MU_SHIFT``
-and ``TRAIN_CONFIG`` when it starts. A change of ``REF_DELAY`` takes effect at once and can realign the parity of ``k``.
+and ``TRAIN_CONFIG`` when it starts. A change of ``REF_DELAY`` takes effect in the cycle after the write and can realign the parity of ``k``.
 
 Shared resources
 ----------------

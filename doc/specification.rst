@@ -195,8 +195,7 @@ group delay and are not counted. Sample ``k`` is loaded by the input port regist
      - Contents
    * - Equalizer
      - 6
-     - broadcast register (zeroing of invalid samples), complex multiply in 3 stages, transposed accumulate, round and
-       saturate
+     - zeroing of invalid samples, broadcast copies, products, complex sum, transposed accumulate, round and saturate
    * - Interpolator
      - 4
      - products and sum in 3 stages, round and saturate (phase 0 adds the 4 cycles of group delay)
@@ -440,7 +439,8 @@ Clocks and resets
      - 10 ns in both modes
      - Register ring node
 
-``ring_clk`` is asynchronous to ``clk`` in the functional mode. The configuration and status registers live in the ``clk``
+``ring_clk`` is asynchronous to ``clk`` in the functional mode. The handshake assumes that ``clk`` is at least as fast as ``ring_clk``, which
+holds in both modes. The configuration and status registers live in the ``clk``
 domain. The ring node reaches them through a four-phase request and acknowledge handshake with two-stage synchronizers. The
 request's write flag, address and data are held stable from before the request rises until the acknowledge is seen, and
 the response's status and data from before the acknowledge rises until the request falls.
@@ -458,12 +458,19 @@ A core reset clears the data path's valid bits, the registers, the running comma
 and sets the active taps to unity (real part of tap 0 at 1024, all else zero). The SRAM contents are kept. While the core is
 in reset, ``out_valid`` is low and the subband and reference inputs are ignored.
 
+The filter delay lines and pipeline registers have no reset. While the core is in reset the input valid bits are held low,
+so zeros enter the filters, and a reset of at least 16 ``clk`` cycles leaves every filter history at zero. After a shorter
+reset the first 16 valid outputs may still hold samples and products from before the reset. Every control state is
+defined after a reset of any length.
+
 The core raises a reset indication when it enters reset and holds it, after the reset, until the ring node has acknowledged
 it through its own handshake. While the indication is raised the core accepts no request, and the ring node answers every
 request for the core with the status RESET and drops any request it has open. After the indication falls, the core accepts a
 request only once it has seen the request low. A command cut by a core reset is therefore never performed after the reset,
 and the RESET status tells firmware that all core state is at its reset value. A short reset that no ``ring_clk`` edge
-samples is caught the same way, because the indication outlasts it. A request that reaches the node less than eight
+samples is caught the same way, because the indication outlasts it. The one exception is a memory write that reached an
+SRAM just before the reset. The SRAM keeps it, although the answer is RESET, so firmware repeats such a write, which does
+no harm. A request that reaches the node less than eight
 ``ring_clk`` cycles after the core leaves reset may still be answered with RESET. Any later one is performed.
 
 Ring reset alone

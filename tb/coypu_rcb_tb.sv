@@ -10,7 +10,8 @@ module coypu_rcb_tb;
   localparam int MASK = HISTORY - 1;
   localparam int TABLES = 16;
   localparam int SETS = 16;
-  localparam int TRAIN_WORDS = 280;
+  localparam int TRAIN_WORDS = 296;
+  localparam int PATCH_WORDS = 280;
   localparam int CANDIDATES = 128;
   string CASES = "tests/cases";
   localparam real RING_PERIOD = 10.0;
@@ -234,6 +235,7 @@ module coypu_rcb_tb;
       "corner_continue": return 10;
       "corner_load": return 11;
       "ring_cut": return 12;
+      "corner_tiny": return 13;
       default: return SET_UNKNOWN;
     endcase
   endfunction
@@ -930,11 +932,17 @@ module coypu_rcb_tb;
   // Capture with the record starting at a sample congruent to start, modulo the period
   task automatic capture_aligned(int start, output longint record_start);
     longint target;
-    longint send;
-    logic [15:0] ignored;
     target = (cycle / PERIOD) * PERIOD + start;
     while (target - 1 - d_core - 700 < cycle + 32) target += PERIOD;
-    send = target - 1 - d_core - 700;
+    capture_from(target, 700);
+    record_start = target;
+  endtask
+
+  // Capture with the record starting at sample target, the command sent lead cycles ahead of its strobe
+  task automatic capture_from(longint target, int lead);
+    longint send;
+    logic [15:0] ignored;
+    send = target - 1 - d_core - lead;
 
     // Hold back every delayed strobe between the command and the record's first reference
     suppress(1, send, target - 1);
@@ -945,7 +953,6 @@ module coypu_rcb_tb;
     expect_status_bit(STATUS_CAPTURE_BUSY, 1'b1, "capture waiting for its strobe");
     wait_until_cycle(target);
     suppress(1, 0, 0);
-    record_start = target;
   endtask
 
   task automatic expect_recording();
@@ -1002,6 +1009,14 @@ module coypu_rcb_tb;
       suppress(1, 0, 0);
     end
 
+    // Rewrite record words by firmware
+    for (int p = 0; p < int'(train_case[10]); p++) begin
+      int t;
+      t = int'(train_case[PATCH_WORDS + 2 * p]);
+      note($sformatf("firmware writes record word %0d: %016h", t, train_case[PATCH_WORDS + 2 * p + 1]));
+      write_memory(MEMORY_SNAPSHOT, t, train_case[PATCH_WORDS + 2 * p + 1], RING_OK);
+    end
+
     write_register(REG_MU_SHIFT, 16'(train_case[4]));
     write_register(REG_TRAIN_CONFIG, train_case[5][15:0]);
     clear_status(STATUS_TRAIN_DONE);
@@ -1018,7 +1033,7 @@ module coypu_rcb_tb;
     slot_set[target_slot] = set_index(name);
   endtask
 
-  // Compare the log: 0 a sample of updates, 1 every update, 2 the first 2 updates
+  // Compare the log: 0 a sample of updates, 1 every update, 2 the first 2 updates, 3 the first 8 and the last 2
   task automatic check_log(string name, int log_mode);
     logic [63:0] word;
     int mismatches;
@@ -1027,7 +1042,8 @@ module coypu_rcb_tb;
     last_stamp = 0;
     for (int j = 0; j < 128; j++) begin
       bit read_this;
-      read_this = log_mode == 1 || (log_mode == 0 && (j < 2 || j >= 126 || j % 16 == 0)) || (log_mode == 2 && j < 2);
+      read_this = log_mode == 1 || (log_mode == 0 && (j < 2 || j >= 126 || j % 16 == 0)) || (log_mode == 2 && j < 2)
+                  || (log_mode == 3 && (j < 8 || j >= 126));
       if (!read_this) continue;
       read_memory(MEMORY_LOG, 2 * j, 2, RING_OK, word);
       stamps[j] = int'(word[11:0]);
@@ -1281,6 +1297,83 @@ module coypu_rcb_tb;
     expect_register(REG_UPDATES, 16'd0, "UPDATES after a training cut by reset 4");
     check_tap_slot(14, SET_B, "target set of a training cut by reset 4");
     wait_cycles(300);
+    short_reset_writes();
+    one_cycle_resets();
+  endtask
+
+  // Short core resets while a write to MU_SHIFT is on its way. The node can raise its request before it sees the
+  // reset indication, after the core has left reset, and a write answered RESET must still have no effect.
+  task automatic short_reset_writes();
+    bit answered;
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [15:0] value;
+    for (int offset = -2; offset <= 1; offset++) begin
+      value = 16'(10 + offset);
+      note($sformatf("core reset of 4 ns, header of a write of MU_SHIFT sampled at %0d ns from the fall of rst_n",
+                     10 * offset - 2));
+      hold_strobes();
+
+      // Drop rst_n 2 ns after a ring edge and place the header offset ring cycles from that edge
+      @(negedge ring_clk);
+      fork
+        begin
+          #(27.0);
+          rst_n = 1'b0;
+          #(4.0);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (offset + 2) @(negedge ring_clk);
+          ring_access(1'b1, REG_MU_SHIFT, value, 1'b1, answered, status, data);
+        end
+      join
+      resume_strobes();
+
+      // Read back once the RESET window has passed
+      repeat (12) @(negedge ring_clk);
+      read_register(REG_MU_SHIFT, data);
+      note($sformatf("write of MU_SHIFT %0d: %s, MU_SHIFT reads %0d", value,
+                     answered ? status_name(status) : "no response", data));
+      if (!answered)
+        fail("write of MU_SHIFT around a short core reset lost");
+      else if (status == RING_RESET && data !== 16'd0)
+        fail("write of MU_SHIFT answered RESET was performed");
+      else if (status == RING_OK && data !== value && data !== 16'd0)
+        fail("write of MU_SHIFT answered OK left another value");
+      else if (status != RING_RESET && status != RING_OK)
+        fail($sformatf("write of MU_SHIFT: status %s", status_name(status)));
+    end
+  endtask
+
+  // One-cycle core resets from the last cycles of a capture on. Every one must clear RECORD_VALID.
+  task automatic one_cycle_resets();
+    longint record_start;
+    longint reset_edge;
+    logic [15:0] status;
+    logic [15:0] ignored;
+    for (int offset = 0; offset < 16; offset++) begin
+      record_start = cycle + 340;
+      record_start += ((strobe_slot + 1 + d_core - d_grid - record_start) % 16 + 16) % 16;
+      capture_from(record_start, 300);
+      reset_edge = record_start + 2040 + offset;
+      wait_until_cycle(reset_edge - 40);
+      hold_strobes();
+
+      // Hold rst_n low across exactly one clk edge, which puts the core in reset at reset_edge
+      wait_until_cycle(reset_edge - 4);
+      rst_n = 1'b0;
+      wait_cycles(1);
+      rst_n = 1'b1;
+      resume_strobes();
+      read_status(status);
+      note($sformatf("one-cycle core reset %0d cycles after the record's first sample: STATUS %h",
+                     reset_edge - record_start, status));
+      if (status[STATUS_RECORD_VALID] || status[STATUS_CAPTURE_BUSY])
+        fail($sformatf("one-cycle core reset %0d cycles after the record's first sample left STATUS %h",
+                       reset_edge - record_start, status));
+      access(1'b1, REG_COMMAND, COMMAND_TRAIN, RING_ERROR, ignored);
+    end
   endtask
 
   // Ring reset alone, in mid-traffic
@@ -1553,6 +1646,7 @@ module coypu_rcb_tb;
     write_tap_set(SLOT_X, SET_X);
     write_tap_set(SLOT_A, SET_A);
     training("corner_zero", 1'b1, 0);
+    training("corner_tiny", 1'b0, 3);
     training("corner_full", 1'b1, 0);
     training("corner_continue", 1'b0, 0);
     training("corner_load", 1'b0, 0);
@@ -1571,6 +1665,10 @@ module coypu_rcb_tb;
     access(write, address, data, expected, ignored);
     if (response_status != expected) note({"  (", what, ")"});
   endtask
+
+  function automatic logic [63:0] snapshot_pattern(int t);
+    return {64'hC123_4567_89AB_CDEF, 64'hC123_4567_89AB_CDEF} >> (8 * (t % 8));
+  endfunction
 
   task automatic test_resources();
     logic [63:0] word;
@@ -1622,10 +1720,13 @@ module coypu_rcb_tb;
     select_memory(MEMORY_LOG);
     expect_access(1'b1, REG_MEM_COMMAND, MEM_WRITE, RING_ERROR, "write to the log");
 
-    // Memories while idle
-    write_memory(MEMORY_SNAPSHOT, 100, 64'hC123_4567_89AB_CDEF, RING_OK);
-    read_memory(MEMORY_SNAPSHOT, 100, 4, RING_OK, word);
-    if (word !== 64'hC123_4567_89AB_CDEF) fail($sformatf("snapshot word 100 reads %016h", word));
+    // Memories while idle, one snapshot word in every bank
+    for (int t = 96; t < 104; t++) write_memory(MEMORY_SNAPSHOT, t, snapshot_pattern(t), RING_OK);
+    for (int t = 96; t < 104; t++) begin
+      read_memory(MEMORY_SNAPSHOT, t, 4, RING_OK, word);
+      if (word !== snapshot_pattern(t))
+        fail($sformatf("snapshot word %0d (bank %0d) reads %016h, written %016h", t, t % 8, word, snapshot_pattern(t)));
+    end
     write_tap_set(4, SET_B);
     check_tap_slot(4, SET_B, "tap store while idle");
 
@@ -1653,7 +1754,7 @@ module coypu_rcb_tb;
     wait_until_cycle(record_start + PERIOD);
     wait_status(STATUS_RECORD_VALID, 1'b1, 10, "record complete");
     read_memory(MEMORY_SNAPSHOT, 100, 4, RING_OK, word);
-    if (word === 64'hC123_4567_89AB_CDEF) fail("capture did not overwrite snapshot word 100");
+    if (word === snapshot_pattern(100)) fail("capture did not overwrite snapshot word 100");
 
     // Requests during a training run, which samples its settings at the start
     write_register(REG_MU_SHIFT, 16'(train_case[4]));
@@ -1809,6 +1910,7 @@ module coypu_rcb_tb;
     case (name)
       "workload", "capture_phase": limit_us = 220.0;
       "corner": limit_us = 180.0;
+      "core_reset": limit_us = 150.0;
       "parity": limit_us = 120.0;
       default: limit_us = 90.0;
     endcase

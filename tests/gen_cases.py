@@ -63,6 +63,7 @@ TRAININGS = [
     ("parity_odd", "main", "real", 16 * 64 + RECORD_PHASE, 3, 2, 0, 0, 6, "reset"),
     ("parity_imag", "main", "imag", 16 * 64 + RECORD_PHASE, 3, 1, 0, 0, 7, "reset"),
     ("corner_zero", "zero", "zero", 16 * 10 + RECORD_PHASE, 0, 0, 0, 0, 8, "reset"),
+    ("corner_tiny", "zero", "zero", 16 * 10 + RECORD_PHASE, 0, 0, 0, 0, 14, "corner_zero"),
     ("corner_full", "full", "full", 16 * 20 + RECORD_PHASE, 9, 0, 1, SLOT_X, 9, "load"),
     ("corner_continue", "full", "full", 16 * 20 + RECORD_PHASE, 9, 0, 0, 0, 10, "corner_full"),
     ("corner_load", "full", "full", 16 * 20 + RECORD_PHASE, 9, 3, 1, SLOT_A, 11, "load"),
@@ -74,6 +75,15 @@ TRAININGS = [
 GAP_START = 512
 GAP_END = 1024
 GAP_DELAY = 11
+
+# Reference words of updates 0 to 7 that firmware rewrites in the zero record before corner_tiny, as (update, sb0 I,
+# sb0 Q, sb1 I, sb1 Q, reference). Each puts a regressor of power 1 to 7 at tap 0, which gives the smallest rounding
+# shifts, against steps from 2^24 to 2^37. Most deltas then reach 2^22 and more, and the taps must still saturate
+# towards the sign of the delta.
+TINY_PATCHES = [(0, 1, 0, 0, 0, 25), (1, 1, 0, 0, 0, -24), (2, 0, 0, 1, -1, 40), (3, 1, -2, 0, 0, 100),
+                (4, -1, 0, 0, 0, 0), (5, 2, 1, -1, 1, -300), (6, 0, 2, 0, 0, 3000), (7, -2, 0, 1, 0, 7)]
+PATCHES = {"corner_tiny": TINY_PATCHES}
+MAX_PATCHES = 8
 
 # Captures at every strobe phase load set A
 CANDIDATE_MU_SHIFT = 3
@@ -269,12 +279,22 @@ def error_energy(result, first):
     return round(sum(e * e for e in errors) / max(len(errors), 1), 1)
 
 
-def training_header(case, zero_steps, delay_after_gap, gap):
+def training_header(case, zero_steps, delay_after_gap, gap, patches):
     name, stim_name, reference_name, start, delay, mu_shift, load, start_slot, target, _ = case
     config = target | (start_slot << 4) | (load << 8)
     fields = [start, STIMULUS_IDS[stim_name], REFERENCE_IDS[reference_name], delay, mu_shift,
-              config, gap[0], gap[1], delay_after_gap, zero_steps]
+              config, gap[0], gap[1], delay_after_gap, zero_steps, len(patches)]
     return fields + [0] * (16 - len(fields))
+
+
+def patch_record(record, patches):
+    """Rewrite reference words as firmware does; returns (record cycle, word) pairs."""
+    written = []
+    for j, sb0_i, sb0_q, sb1_i, sb1_q, reference in patches:
+        t = model.update_time(j)
+        record[t] = model.snapshot_word(sb0_i, sb0_q, True, sb1_i, sb1_q, True, True, reference)
+        written += [t, record[t]]
+    return written
 
 
 def main():
@@ -363,6 +383,8 @@ def generate(out):
             delay_after = GAP_DELAY
             present = lambda t: not GAP_START <= t < GAP_END
         record = record_from(stim, reference, start, present)
+        patches = PATCHES.get(name, [])
+        written = patch_record(record, patches)
         if origin == "reset":
             W_init = model.initial_taps(TAPS)
         elif origin == "load":
@@ -375,11 +397,12 @@ def generate(out):
         zero_steps = sum(result["zero_step"])
         print(f"  zero steps {zero_steps}, error energy in updates 0-15 {error_energy(result, 0)}, "
               f"in 112-127 {error_energy(result, 112)}", flush=True)
-        words = (training_header(case, zero_steps, delay_after, gap) + result["log_words"]
-                 + result["tap_words"] + [0] * (MAX_TAPS - TAPS))
-        write_hex(out, f"train_{name}.hex",
-                  f"Training {name}: 16 header words, 256 log words with zero stamps, {MAX_TAPS} tap words",
-                  words, 16)
+        words = (training_header(case, zero_steps, delay_after, gap, patches) + result["log_words"]
+                 + result["tap_words"] + [0] * (MAX_TAPS - TAPS) + written)
+        description = f"Training {name}: 16 header words, 256 log words with zero stamps, {MAX_TAPS} tap words"
+        if patches:
+            description += f", {len(patches)} pairs of record cycle and word that firmware writes before the run"
+        write_hex(out, f"train_{name}.hex", description, words, 16)
         sets[name] = result["tap_words"]
 
     # Check that the cases reach what they are for
@@ -390,6 +413,14 @@ def generate(out):
     assert sum(trained["corner_gap"]["zero_step"]) >= (GAP_END - GAP_START) // REFERENCE_PERIOD
     full_errors = [abs(e) for e in trained["corner_full"]["e"]]
     assert max(full_errors) > 1 << 26, "the full-scale case must reach the error's upper bits"
+    assert all(len(patches) <= MAX_PATCHES for patches in PATCHES.values())
+    tiny = trained["corner_tiny"]
+    wide = []
+    for j, *_ in TINY_PATCHES:
+        shift = model.STEP_SHIFT_BASE + tiny["E"][j]
+        if 0 < tiny["P"][j] < 8 and any(abs(tiny["step"][j] * u) >> shift >= 1 << 22 for u in tiny["u"][j]):
+            wide.append(j)
+    assert len(wide) >= 4, "corner_tiny needs deltas of 2^22 and more at powers below 8"
 
     # Write the captures at every strobe phase, one entry per possible record start
     print("capture candidates", flush=True)

@@ -1,0 +1,184 @@
+# COYPU-RCB build
+
+include tools/tools.mk
+include checks.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+DESIGN = coypu_rcb
+BUILD = build/$(DESIGN)
+STAMPS = $(BUILD)/stamps
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC = constraints/$(DESIGN)_flow.sdc
+PYTHON ?= python3
+
+# Stock flow, with the project's settings and hooks
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+ORFS_SETTINGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) $(ORFS_SETTINGS)
+
+.PHONY: all synth floorplan place cts route gds final early views check-floorplan check-flow equiv model cases four-state \
+  function ci signoff clean FORCE
+all: gds
+FORCE:
+
+synth: $(BUILD)/synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+gds final: $(BUILD)/final.gds $(BUILD)/final.def
+
+# Stage stamps, which change only with the content of what each stage reads
+STAMP = @$(PYTHON) flow/stamp.py
+$(STAMPS)/synth.hash: FORCE
+	$(STAMP) none $@ $(RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
+$(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(STAMP) floorplan $@ $< "=$(ORFS_SETTINGS)" $(FLOW_SDC) flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	  flow/macros.tcl flow/pdn.tcl
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	$(STAMP) place $@ $< "=$(ORFS_SETTINGS)" flow/scan_stitch.tcl flow/pins.tcl
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	$(STAMP) cts $@ $< "=$(ORFS_SETTINGS)" flow/cts.tcl flow/post_cts.tcl
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(STAMP) grt,route $@ $< "=$(ORFS_SETTINGS)"
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	$(STAMP) final $@ $< "=$(ORFS_SETTINGS)"
+
+# Synthesis
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	@echo "synth: $(words $(RTL)) RTL files"
+	@$(call run_synthesis,$(DESIGN),$(RTL),$(FLOW_SDC),$@,$(BUILD)/reports,$(BUILD)/synth.log)
+	@grep -h "FLOW-040" $(BUILD)/synth.log || true
+	@cat $(BUILD)/reports/synth_units.txt
+
+# Floorplan: netlist into the flow, die, keep-out, scan flops, macros, taps and grid
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(RESULTS)
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Placement: first placement, scan chains, pins, final placement and repair
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-place
+
+# Clock tree and repair at both corners
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+# Global and detailed routing
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS) do-route
+
+# Fill, final report and GDS
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS) do-finish do-gds
+
+$(BUILD)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(BUILD)/final.def: $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+
+# Placed layout as DEF, for the early sign-off and the floorplan check
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	@echo "write_def: $@"
+	@env LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/write_def.log)
+
+early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+check-floorplan: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+	@if [ -f $(BUILD)/final.def ]; then \
+	  $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --config flow/config.mk --routed; fi
+
+# Equivalence of the synthesized netlist, and of the routed one with its scan chains held off, with the RTL
+equiv: $(BUILD)/synth.v $(BUILD)/final.gds
+	$(call run_equivalence,$(BUILD)/synth.v,$(BUILD)/equiv/synth,--stages $(BUILD)/reports/stages)
+	$(call run_equivalence,$(RESULTS)/6_final.v,$(BUILD)/equiv/final,--stages $(BUILD)/reports/stages --scan)
+
+# Flow results: macros, placement, supplies, unrouted nets, router violations and slack in both modes
+FLOW_CHECKS = $(BUILD)/flow_checks
+check-flow: $(BUILD)/final.gds
+	@mkdir -p $(FLOW_CHECKS)
+	@for mode in func shift; do \
+	  echo "check-flow: $$mode"; \
+	  env LAYOUT_DB=$(RESULTS)/6_final.odb ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt CHECK_MODE=$$mode \
+	    CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
+	    $(call run_layout,flow/flow_checks.tcl,$(FLOW_CHECKS)/$$mode.log) || exit 1; \
+	done
+	$(PYTHON) scripts/check_flow.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log --pending signoff/pending
+
+# Reference model, generated cases and the four-state run
+model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py --check
+
+four-state:
+	$(PYTHON) scripts/four_state_sim.py
+
+# Sign-off of the RTL and testbench, with coverage and mutants
+SIGNOFF_CORES ?= 8
+function: model cases four-state
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Continuous integration: function, the full flow through routing and GDS, and every own check of the layout
+ci: function gds early check-floorplan check-flow check-scan check-cells equiv
+
+# Whole sign-off from a clean checkout
+signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+
+# Hand-off views: abstract, Liberty at SS and FF each from a session of its own, netlist, parasitics, constraints
+VIEWS = $(BUILD)/views
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))) \
+  $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(LIB_DIR)/$(name).lib)
+FINAL_DB = $(RESULTS)/6_final.odb
+view_run = echo "views: $(notdir $(2))" && env VIEW=$(1) VIEW_FILE=$(2) VIEW_LIBS='$(strip $(call corner_libs,$(3)))' VIEW_SDC=$(VIEWS)/view.sdc \
+  VIEW_LIBRARY=$(DESIGN)_$(4) LAYOUT_DB=$(FINAL_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(call run_layout,flow/views.tcl,$(2).log)
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN).v \
+  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+# Leave out the input drivers, which the top level adds by itself
+$(VIEWS)/view.sdc: constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call view_run,lef,$@,SS,ss)
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call view_run,netlist,$@,SS,ss)
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
+	@$(call view_run,spef,$@,SS,ss)
+
+$(VIEWS)/$(DESIGN)_ss.lib: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
+	@$(call view_run,liberty,$@,SS,ss)
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
+	@$(call view_run,liberty,$@,FF,ff)
+
+clean:
+	rm -rf $(BUILD)

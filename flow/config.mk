@@ -1,0 +1,67 @@
+# Layout settings for coypu_rcb
+
+export DESIGN_NAME = coypu_rcb
+export DESIGN_NICKNAME = coypu_rcb
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES = $(DESIGN_DIR)/../build/coypu_rcb/synth.v
+export SYNTH_NETLIST_FILES = $(DESIGN_DIR)/../build/coypu_rcb/synth.v
+export SDC_FILE = $(DESIGN_DIR)/../constraints/coypu_rcb_flow.sdc
+
+# Cells and corners
+# The first threshold, LVT, gives the flops and the clock tree, and the other two serve sizing.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SRAM_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
+
+# Floorplan
+# The die is sized for 62% utilization of the rows left by the macro row, its halos and channels, and the
+# keep-out, from a placement of the full design (69,400 cells synthesized, 12,270 flops):
+#   placed cells, taps included                     11,560 um2
+#   rows at 62%                   11,560 / 0.62 =   18,650 um2
+#   macro row band above the rows in its channels    7,570 um2 (macros 6,330, halos and back gaps 1,240)
+#   keep-out 20 x 20 with its row margin               420 um2
+#   core margin of one row pitch                       580 um2
+#   die                                             27,220 um2, or 203.0 x 133.9 um (1.52:1)
+# The macro row fits this width: 158.8 um of macros, two 2 um gaps between pairs, five pin channels of about
+# 5.5 um and the gap for the south pins.
+export DIE_AREA = 0 0 203.04 133.92
+export CORE_AREA = 0.54 1.08 202.5 132.84
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# Repair slew and capacitance with a 20% margin, since the wires after detailed routing outgrow the estimate and no
+# repair of limits follows there.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/rc.tcl

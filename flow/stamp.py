@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Stage stamps by content.
+
+    stamp.py STAGES STAMP [FILE | =TEXT ..]
+
+STAGES are the flow's stage names (floorplan, place, cts, grt, route, final), joined by commas, or none for a
+step that reads no flow settings. The stamp is rewritten only when the sum over the files and the stages' settings
+in flow/config.mk changes. An argument that begins with = is taken as text, such as settings given on make's
+command line.
+"""
+
+import hashlib
+import os
+import re
+import sys
+
+import yaml
+
+FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
+CONFIG = os.path.join(FLOW_DIR, "config.mk")
+SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?|:|\+)?=\s*(.*?)\s*$")
+
+
+def stage_settings(stages):
+    """Lines of config.mk whose variable the flow reads in one of the stages, or in all of them."""
+    with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as handle:
+        known = yaml.safe_load(handle)
+    chosen = []
+    with open(CONFIG) as handle:
+        for line in handle:
+            found = SETTING.match(line)
+            if not found:
+                continue
+            name = found.group(1)
+            used = known.get(name, {}).get("stages")
+            if used is None or "All stages" in used or set(used) & stages:
+                chosen.append(line.strip())
+    return chosen
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    stages = set(sys.argv[1].split(","))
+    stamp = sys.argv[2]
+    digest = hashlib.sha256()
+    if stages != {"none"}:
+        for line in stage_settings(stages):
+            digest.update(line.encode() + b"\n")
+    for path in sys.argv[3:]:
+        if path.startswith("="):
+            digest.update(path.encode() + b"\n")
+            continue
+        if not os.path.isfile(path):
+            sys.exit(f"stamp: {path} is missing")
+        digest.update(path.encode() + b"\n")
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    value = digest.hexdigest() + "\n"
+    old = None
+    if os.path.exists(stamp):
+        with open(stamp) as handle:
+            old = handle.read()
+    if old != value:
+        os.makedirs(os.path.dirname(stamp) or ".", exist_ok=True)
+        with open(stamp, "w") as handle:
+            handle.write(value)
+        step = os.path.splitext(os.path.basename(stamp))[0]
+        print(f"stamp: what {step} reads has changed, so {step} runs again")
+
+
+if __name__ == "__main__":
+    main()

@@ -487,7 +487,8 @@ Modes and test
 There are two modes. In func both clocks run as above and ``scan_en`` is low. In shift both clocks run at 100 MHz from the
 tester, in phase, and the eight scan chains shift. ``scan_en`` holds every clock gate open through its test-enable pin. The
 chains are inserted in the layout and stitched by location. Their lengths are within 10% of each other, and a lockup latch
-stands wherever a chain passes from one clock to the other. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+stands wherever a chain passes from one clock to the other. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. In the delivered netlist ``scan_out`` carries
+the end of each chain, so its value in func is not defined.
 
 Clock gating covers every register group that has an enable, through the ``clock_gate`` wrapper around the kit's
 integrated clock gate.

@@ -19,18 +19,23 @@ module delay_line #(
     assign unused_reset = reset;
     assign data_out = data_in;
   end else begin : g_stages
-    logic [WIDTH-1:0] stage [DEPTH];
+    // Keep the stages in one packed vector, so that every register has one plain name
+    logic [DEPTH-1:0][WIDTH-1:0] stage;
+    logic [DEPTH-1:0][WIDTH-1:0] stage_next;
 
     // Shift one stage a cycle
+    if (DEPTH == 1) begin : g_single
+      assign stage_next = data_in;
+    end else begin : g_shift
+      assign stage_next = {stage[DEPTH-2:0], data_in};
+    end
+
     if (RESET_USED) begin : g_reset
       always_ff @(posedge clk) begin
         if (reset) begin
-          stage <= '{default: '0};
+          stage <= '0;
         end else begin
-          stage[0] <= data_in;
-          for (int i = 1; i < DEPTH; i++) begin
-            stage[i] <= stage[i-1];
-          end
+          stage <= stage_next;
         end
       end
     end else begin : g_plain
@@ -39,10 +44,7 @@ module delay_line #(
       assign unused_reset = reset;
 
       always_ff @(posedge clk) begin
-        stage[0] <= data_in;
-        for (int i = 1; i < DEPTH; i++) begin
-          stage[i] <= stage[i-1];
-        end
+        stage <= stage_next;
       end
     end
 

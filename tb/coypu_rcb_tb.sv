@@ -473,7 +473,6 @@ module coypu_rcb_tb;
     obs_sample[at(e)] = out_sample;
     if (!ever_reset || e < 8) return;
     if ($isunknown(out_valid)) fail($sformatf("out_valid is unknown at edge %0d", e));
-    if ($isunknown(scan_out) || scan_out !== 8'd0) fail($sformatf("scan_out is %b, not tied low", scan_out));
     if (!latency_known) begin
       if (!reset_at[at(e)] && out_valid === 1'b1) begin
         measure_latency(e);

@@ -1,0 +1,84 @@
+include = "signoff/coypu_rcb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/coypu_rcb/synth.v"
+def = "build/coypu_rcb/final.def"
+gds = "build/coypu_rcb/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/coypu_rcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coypu_rcb_shift.sdc"]
+
+# Macros, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Activity for power
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Lockup latches where a scan chain passes from clk to ring_clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last clk bit of a chain for half a cycle, so the first ring_clk flop after it sees no race in shift"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_first"]
+reason = "the core reset pin is asynchronous and feeds only its two-flop synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_first"]
+reason = "the ring reset pin is asynchronous and feeds only its two-flop synchronizer in the ring_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_registers.reset_indication", "u_ring_node.request", "u_ring_node.reset_indication_ack"]
+reason = "the four level signals of the request and reset-indication handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_registers.held_write", "u_registers.held_address", "u_registers.held_data"]
+reason = "request fields are held stable while the request is high, and the core loads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_status", "u_registers.response_data"]
+to = ["u_ring_node.response_status_held", "u_ring_node.response_data_held"]
+reason = "response fields are held stable while the acknowledge is high, and the node loads them only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+to = ["scan_out"]
+from = ["u_ring_node.*", "u_ring_reset.*"]
+reason = "chains that end in the ring_clk domain drive scan_out, which carries shift data only; it is cut by a false path in func and timed with both clocks in phase in shift"

@@ -95,11 +95,16 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(CHECK_WORK) $::env(CHECK_MODE).spef]
+write_spef $spef
+read_spef $spef
 set mode $::env(CHECK_MODE)
+# Count port budgets from the built clock tree
+set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-puts "check setup_slack_${mode}_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] max]]]"
-puts "check setup_slack_${mode}_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner fast] max]]]"
-puts "check hold_slack_${mode}_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] min]]]"
-puts "check hold_slack_${mode}_fast_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner fast] min]]]"
+foreach corner {slow fast} {
+  puts "check setup_slack_${mode}_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+  puts "check hold_slack_${mode}_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+}
 puts "check done"

@@ -107,12 +107,12 @@ equiv: $(BUILD)/synth.v $(BUILD)/final.gds
 
 # Flow results: macros, placement, supplies, unrouted nets, router violations and slack in both modes
 FLOW_CHECKS = $(BUILD)/flow_checks
-check-flow: $(BUILD)/final.gds
+check-flow: $(BUILD)/final.gds $(BUILD)/final.def
 	@mkdir -p $(FLOW_CHECKS)
 	@for mode in func shift; do \
 	  echo "check-flow: $$mode"; \
-	  env LAYOUT_DB=$(RESULTS)/6_final.odb CHECK_WORK=$(FLOW_CHECKS) ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt CHECK_MODE=$$mode \
-	    CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  env LAYOUT_DB=$(RESULTS)/6_final.odb FLOW_SPEF=$(RESULTS)/6_final.spef ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt CHECK_MODE=$$mode \
+	    CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
 	    SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
 	    $(call run_layout,flow/flow_checks.tcl,$(FLOW_CHECKS)/$$mode.log) || exit 1; \
 	done
@@ -141,9 +141,9 @@ signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 
 # Small layout picture for the README
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.4 \
-	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+doc/layout.png: $(BUILD)/final.gds flow/picture.py
+	env PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 $(PYTHON_KLAYOUT) flow/picture.py
 
 # Hand-off views: abstract, Liberty at SS and FF each from a session of its own, netlist, parasitics, constraints
 VIEWS = $(BUILD)/views

@@ -23,17 +23,17 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 
 # Floorplan
 # The die is sized for 62% utilization of the rows left by the macro row, its halos and channels, and the
-# keep-out, from a placement of the full design (69,400 cells synthesized, 12,270 flops):
-#   placed cells, taps included                     11,560 um2
-#   rows at 62%                   11,560 / 0.62 =   18,650 um2
+# keep-out, from a placement of the full design (69,360 cells synthesized, 12,270 flops):
+#   placed cells, taps included                     11,300 um2
+#   rows at 62%                   11,300 / 0.62 =   18,230 um2
 #   macro row band above the rows in its channels    7,570 um2 (macros 6,330, halos and back gaps 1,240)
 #   keep-out 20 x 20 with its row margin               420 um2
-#   core margin of one row pitch                       580 um2
-#   die                                             27,220 um2, or 203.0 x 133.9 um (1.52:1)
+#   core margin of one row pitch and row rounding      260 um2
+#   die                                             26,480 um2, or 203.0 x 130.4 um (1.56:1)
 # The macro row fits this width: 158.8 um of macros, two 2 um gaps between pairs, five pin channels of about
 # 5.5 um and the gap for the south pins.
-export DIE_AREA = 0 0 203.04 133.92
-export CORE_AREA = 0.54 1.08 202.5 132.84
+export DIE_AREA = 0 0 203.04 130.41
+export CORE_AREA = 0.54 1.08 202.5 129.33
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

@@ -1,0 +1,116 @@
+Floorplan and clocking
+======================
+
+The block is a rectangle of 203.04 x 130.41 um (1.56:1), wider from west to east along the data flow. Data enters on the
+west edge, leaves on the east edge, and the ring, clocks, resets and scan come in on the south edge. The outline is set by
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, and ``scripts/check_floorplan.py`` holds every placed design to the
+rules on this page.
+
+Die size
+--------
+
+The die is sized for 62% utilization of the rows left free by the macro row, its halos and channels, and the keep-out, on
+the placed design. Scan flops, the clock tree, hold buffers and repair add area after synthesis, so the size comes from a
+placement of the full design and not from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Placed cells, taps included
+     - 11,300
+   * - Rows at 62% (11,300 / 0.62)
+     - 18,230
+   * - Macro row band, macros 6,330 and halos and back gaps 1,240
+     - 7,570
+   * - Keep-out with its row margin
+     - 420
+   * - Core margin and row rounding
+     - 260
+   * - Die
+     - 26,480
+
+The macro row fixes the width: 158.8 um of macros, two 2 um gaps between pairs, five pin channels of about 5.5 um and the
+gap for the south pins. The height follows from the area.
+
+Macro row
+---------
+
+The ten SRAMs stand in one row along the south edge. The eight snapshot banks form four facing pairs, one bank in R0 and
+its partner mirrored (MY), so that the pins of both, which the kit puts on one vertical edge, share one channel that opens
+north. The tap store and the update log form a fifth facing pair at the east end of the row. The south-edge pins sit in an
+11.2 um gap between the second and third bank pairs, with the ring node placed beside them. ``flow/macros.tcl`` finds the
+macros by master name and places them on the M4 track grid.
+
+Main pipeline and update engine
+-------------------------------
+
+The band directly north of the macro row holds the main pipeline, from the west pins to the east pins. The equalizer
+multipliers, the hottest logic, lie around the keep-out, and the interpolators, mixers and sum follow to the east. The
+update engine fills the northern band. Bank read data is registered at the banks and pipelined north, which costs only lead
+cycles ahead of the update loop.
+
+Keep-out
+--------
+
+The 20 x 20 um keep-out for the chip's thermal and process monitor is centred 40% in from the west edge and 55% up from
+the south edge. ``flow/floorplan.tcl`` cuts every row that comes within 0.54 um of it, so that it holds no cells and no
+followpins, and the grid's vias at the followpin ends stay outside. A placement blockage and routing obstructions on M1 to
+M4 cover it, so no wire below M5 crosses it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - Subband inputs just north of the macro row, reference inputs above them
+   * - East
+     - M4
+     - ``out_valid``, ``out_sample``
+   * - South
+     - M5
+     - Clocks, resets, ring and scan, in the gap of the macro row
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid:
+
+* followpins on M1 and M2 along every row,
+* M5 and M6 straps at 5.4 um pitch, which also reach the SRAM rails on M4 through a macro grid,
+* narrow M7 straps of 0.544 um at 21.6 um pitch under the M9 straps, which carry the vias from M6 up,
+* an M8 and M9 mesh of 1.6 um straps at 21.6 um pitch, whose M9 straps are the block's ``VDD`` and ``VSS`` pins.
+
+Vias from M6 to M7 stand at a cut pitch of 0.078 um, and from M8 to M9 at 0.114 um, to keep the via spacing rules. For the
+drop analysis each snapshot bank counts 1.5 mW and each other macro 1 mW, which are estimates.
+
+Clock tree
+----------
+
+``clk`` and ``ring_clk`` each get their own tree of LVT buffers (``BUFx12``, ``BUFx8``, ``BUFx6f``, ``BUFx4``), built with a
+skew bound of 20 ps, because sign-off holds the registers on port paths within 30 ps of the mean arrival. Clock wires are
+estimated on M5. The SRAM clock pins are taken off the net before the tree is built, so that the tree balances the
+registers alone and the SRAMs are not clocked ahead of the logic that talks to them. Each SRAM clock pin then gets its own
+buffer beside the nearest leaf buffer, fed from the same net. Clock gates sit inside the register groups that they serve and
+take ``scan_en`` on their test enables.
+
+After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps.
+
+Scan
+----
+
+Scan flops replace the plain flops after the floorplan. After the first global placement the flops are cut into eight
+strips from west to east and stitched by location into eight chains of equal length, up the west half of each strip and
+down the east half. The ``ring_clk`` flops come first in their chain, followed by a lockup latch, so that no chain ends on
+the other clock. A synchronizer's first stage is always followed in its chain by its own second stage, so no chain ends
+on a first stage.

@@ -86,7 +86,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "check router_violations $violations"
 
-# Time each mode at the slow and fast corner on extracted wires
+# Time each mode at the slow and fast corner on the flow's extracted wires
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -94,10 +94,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(CHECK_WORK) $::env(CHECK_MODE).spef]
-write_spef $spef
-read_spef $spef
+read_spef $::env(FLOW_SPEF)
 set mode $::env(CHECK_MODE)
 # Count port budgets from the built clock tree
 set ::clock_tree_built 1

@@ -77,8 +77,3 @@ from = ["u_registers.response_status", "u_registers.response_data"]
 to = ["u_ring_node.response_status_held", "u_ring_node.response_data_held"]
 reason = "response fields are held stable while the acknowledge is high, and the node loads them only after the synchronized acknowledge rises"
 
-[[crossing]]
-scheme = "other"
-to = ["scan_out"]
-from = ["u_ring_node.*", "u_ring_reset.*"]
-reason = "chains that end in the ring_clk domain drive scan_out, which carries shift data only; it is cut by a false path in func and timed with both clocks in phase in shift"

@@ -1,7 +1,6 @@
 # COYPU-RCB build
 
 include tools/tools.mk
-include checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 DESIGN = coypu_rcb
@@ -187,3 +186,6 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# Scan, threshold and fanout checks
+include checks.mk

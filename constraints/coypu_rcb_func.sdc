@@ -74,6 +74,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # scan_in feeds only the scan inputs of the chains, which case analysis on scan_en holds deselected.
-set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+# Chains that begin with ring_clk flops take scan_in across to ring_clk, so it is bounded like every other crossing.
+set_max_delay 678 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+# Hold has no meaning on this crossing, which carries no data in this mode.
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 # scan_out carries only the chain ends, which hold no functional data in this mode.
 set_false_path -to [get_ports {scan_out[*]}]

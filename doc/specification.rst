@@ -6,6 +6,10 @@ subband with complex taps that it trains itself. It is one flat hard macro on AS
 1.475 GHz (0.678 ns) at SS, 0.63 V, 100 C. The digitizer ASIC carries four instances, one per input channel, joined by a
 daisy-chained register ring.
 
+The RTL is frozen at commit 6af6547 with ``TAPS = 6``, and the outline with it: a die of 203.04 x 130.41 um
+(26,478 um2) with the core at (0.54, 1.08) to (202.50, 129.33) um. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
 This document fixes every word width, format and rule that the RTL, the reference model and the testbench share. The
 ports and registers as seen from outside are in :doc:`interface`, and the physical plan is in :doc:`floorplan`.
 

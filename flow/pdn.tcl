@@ -17,11 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh M8 and M9 for the supply. Narrow M7 straps under the M9 straps carry the vias from M6, since the grid
+# Mesh M8 and M9 for the supply. The offset of 2 um lets the last strap pair fit inside the core at the east
+# edge, which had no VDD strap at an offset of 4 um and drew the worst drop. Narrow M7 straps under the M9 straps carry the vias from M6, since the grid
 # generator does not step from M6 to M8 without them; they take about 5% of the M7 tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 2.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
 # Join the layers. Vias from M6 up stand at cut pitches that keep the V6 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}

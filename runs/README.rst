@@ -1,7 +1,9 @@
 Runs
 ====
 
-The table lists every flow run that decided something, newest last. Each row names its record in this folder.
+The table lists every flow run that decided something, newest last. Each row names its record in this folder. Slack is
+sign-off's at the slow corner unless marked, overflow is the global router's, DRC counts router violations, and area
+is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -16,3 +18,43 @@ The table lists every flow run that decided something, newest last. Each row nam
      - Cells
      - Area (um2)
      - Record
+   * - r01
+     - synthesis
+     - -47 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 65,755
+     - 16,126
+     - r01_first_synthesis.rst
+   * - r02
+     - GDS, 203.04 x 133.92 um
+     - +3.3 (flow)
+     - 0
+     - 
+     - 0
+     - 0
+     - 77,048
+     - 27,191 (die)
+     - r02_first_route.rst
+   * - r03
+     - whole sign-off on r02
+     - +17.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 69,249 synthesized
+     - 27,191 (die)
+     - r03_signoff_first.rst
+   * - r04
+     - whole sign-off, 203.04 x 130.41 um
+     - +10.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 65,866 synthesized, 74,300 placed
+     - 26,478 (die)
+     - r04_signoff_resized_die.rst

@@ -92,7 +92,7 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	@env LAYOUT_DB=$< LAYOUT_DEF=$@ $(call run_layout,flow/write_def.tcl,$(BUILD)/write_def.log)
 
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/early
 
 check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk

@@ -57,12 +57,12 @@ First review
      - The core holds a reset indication until the node acknowledges it. The node refuses requests with RESET meanwhile and
        drops any open request. After reset the core accepts a request only once it has seen it low. A ring reset alone is
        handled from the other side.
-     - ``test=resets``: each reset alone in mid-traffic, with a ring access in the first cycle after each reset ends
+     - ``test=core_reset`` and ``test=ring_reset``: each reset alone in mid-traffic, with a ring access in the first cycle after each reset ends
    * - DR-7
      - serious
      - Saturating the error clips it for extreme taps against a full-scale regressor, which breaks exactness.
      - The error is kept at its full 30-bit width.
-     - ``test=corners``: full-scale regressor with extreme taps, checked against the model
+     - ``test=corner``: full-scale regressor with extreme taps, checked against the model
    * - DR-8
      - serious
      - With the update engine directly north of the banks, half of the keep-out sits over clock-gated engine logic and the
@@ -84,7 +84,7 @@ First review
      - minor
      - An all-zero regressor has no mantissa in [1, 2), so the logged step is undefined.
      - The step is zero when ``P`` is zero, and the update still counts and is logged.
-     - ``test=corners``: zero record
+     - ``test=corner``: zero record
    * - DR-12
      - minor
      - ``update_cycles`` measured across two records reports the capture gap, and in func the scan ports would be
@@ -117,7 +117,7 @@ Second review
      - A core reset shorter than one ``ring_clk`` period is missed by the node, which then waits for an acknowledge forever.
        A reset sampled late lets a request be performed and then answered with an error.
      - The core's reset indication is held until the node has acknowledged it, and the core accepts no request meanwhile.
-     - ``test=resets``: core resets shorter than one ring period, and one spanning a ring edge
+     - ``test=core_reset``: core resets shorter than one ring period, one spanning a ring edge, and four 4 ns resets around a register write
    * - DR-15
      - serious
      - The ring has no back-pressure, so a second request or a forwarded packet can meet a node's response and be lost.
@@ -128,11 +128,11 @@ Second review
      - The taps before a record's first update are undefined, and reloading a stored 12-bit set every run loses the low
        eight bits, so a slowly adapting tap never moves.
      - ``TRAIN_CONFIG.LOAD`` chooses between the retained 20-bit taps and a stored set with the low bits zero.
-     - ``test=corners``: two runs in each start mode, checked against the model
+     - ``test=corner``: two runs in each start mode, checked against the model
    * - DR-17
      - serious
      - The effect of an invalid sample on filters, capture and training is undefined, so they can disagree.
      - Every stage and ``k`` advance every cycle, an invalid subband sample enters the filters and capture as zero,
        ``out_valid`` follows both valids of the centre sample, and an update whose window holds an invalid word has a zero
        step.
-     - ``test=corners``: invalid samples inside a window and one subband invalid
+     - ``test=corner``: invalid samples inside a window and one subband invalid

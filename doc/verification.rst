@@ -92,6 +92,37 @@ The mutants below survive the testbench, because no port shows them under the tr
      - It loads the same word on the five extra cycles, so only power changes. One mutant run set it aside as such, and a
        later one, on a loaded machine, left its proof undecided, which counts as a survivor
 
+Own checks of the layout
+------------------------
+
+These scripts cover what the sign-off command does not measure. Each was run once on a planted bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it holds
+     - Bad input that failed it
+   * - ``make check-floorplan``
+     - Utilization of the free rows at 62 +- 2%, the keep-out empty of cells and of wires below M5, pin sides and
+       layers, the macro row and its orientations, supply pins on M9, no signal on M8 or M9, SLVT share, ``scan_en``
+       reach, chain count and lengths
+     - a buffer moved into the keep-out, a bank turned to R0, a truncated DEF
+   * - ``make check-flow``
+     - No macro, placement or supply fault, no unrouted net, no router violation, and no negative slack in either mode
+       at the slow and fast corners on the flow's parasitics, unless ``signoff/pending`` lists it
+     - a log cut before its end, a planted router violation
+   * - ``make check-scan``
+     - Traces the eight chains through the routed netlist and shifts a pattern through each in simulation, with both
+       clocks in phase at 10 ns
+     - one chain link cut
+   * - ``make check-cells``
+     - SLVT on at most 32% of the standard cells, and at most 24 loads on any register output after placement
+     - SLVT cells and loads added to a copy of the DEF, a truncated DEF
+
+No register is cloned in the flow. The broadcast registers of the RTL keep every register output at or below 24 loads, and
+``make check-cells`` measures it on each routed layout.
+
 Sign-off
 --------
 

@@ -58,3 +58,13 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 65,866 synthesized, 74,300 placed
      - 26,478 (die)
      - r04_signoff_resized_die.rst
+   * - r05
+     - whole sign-off, SIGNOFF PASS
+     - +9.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 65,866 synthesized, 74,437 placed
+     - 26,478 (die)
+     - r05_signoff_pass.rst

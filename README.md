@@ -4,31 +4,36 @@ COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband osc
 ASAP7 hard macro at 1.475 GHz. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a
 complex equalizer of six taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit
 output samples a cycle (5.9 GS/s). An update engine trains the equalizer taps by exact normalized LMS over captured records,
-one update per reference sample. The block holds about 80,000 placed cells and ten SRAM macros, and the digitizer ASIC
+one update per reference sample. The block holds about 74,000 placed cells and ten SRAM macros, and the digitizer ASIC
 carries four instances on one register ring.
 
 ![Layout of coypu_rcb: the SRAM row along the south edge, the keep-out as the empty square](doc/layout.png)
 
-The design is **not signed off yet**: the last whole sign-off run left the items in `signoff/pending` and those in the
-table below open.
+The sign-off command gives **SIGNOFF PASS** on the routed layout of run r05, in both modes at every corner. One item of
+the project's own checks stays open in `signoff/pending`: its timing of the flow's own parasitics reads setup at the slow
+corner 32.1 ps short in the update engine's step stage, where sign-off's extraction gives +9.3 ps. Margins are thin
+(setup +9.3 ps, hold +4.0 ps, fanout at its limit). The RTL is frozen at commit 6af6547 with six taps per subband.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 678 ps | setup met at every corner and mode | r04 |
-| Hold at SS and FF | 0 ps | met | r04 |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r04, testbench |
-| Update interval | at most 16 cycles | 12 cycles | r04, testbench |
-| 128 updates of a record | at most 2,048 cycles | 1,567 cycles | r04, testbench |
-| SLVT cells | at most 32% | 16.3% | r04, own check |
-| Register fanout after placement | at most 24 | 23 | r04, own check |
-| Utilization of the free rows, placed | 62% | 62.1% | r04, own check |
-| Scan chains | 8, lengths within 10% | 8 of 1,533 to 1,534 flops | r04, own check |
-| Static IR drop | 3% per rail | see `runs/r04_signoff.rst` | r04 |
-| Placed standard cells | about 80,000 | 77,000 (fill, taps and decaps aside) | r02 |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps | +9.3 ps (func SS), +558 ps (shift SS) | r05, sign-off |
+| Hold, SS and FF | 0 ps | +4.0 ps (FF) | r05, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r05, testbench |
+| Update interval | at most 16 cycles | 12 cycles | r05, testbench |
+| 128 updates of a record | at most 2,048 cycles | 1,567 cycles | r05, testbench |
+| Static IR drop | 3% per rail | 1.60% VDD, 2.31% VSS (estimate) | r05, sign-off |
+| SLVT cells | at most 32% | 28.1% | r05, own check |
+| Register fanout after placement | at most 24 | 24 | r05, own check |
+| Utilization of the free rows, placed | 62% | 62.1% | r05, own check |
+| Scan chains | 8, lengths within 10% | 1,533 to 1,534 flops, all shift in simulation | r05, own check |
+| Router violations, DRC, LVS | none | none | r05, sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r05, sign-off |
+| Size | about 80,000 placed cells | 65,866 synthesized, 74,437 placed | r05 |
 
-Figures that rest on the SRAMs' typical-only timing views are estimates. The runs are in `runs/`.
+The die is 203.04 x 130.41 um. Power (102 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and
+power views, so they are estimates. The runs are in `runs/`.
 
 ## Using the repository
 

@@ -8,7 +8,8 @@ level. The ports are described in :doc:`interface` and the physical plan in :doc
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/coypu_rcb/views/``:
+``make views`` builds the hand-off views from the routed database into ``build/coypu_rcb/views/``, and ``make gds``
+writes the layout to ``build/coypu_rcb/final.gds``:
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ Views
    * - View
      - File
    * - Layout
-     - ``coypu_rcb.gds``
+     - ``final.gds``, one folder up
    * - Abstract
      - ``coypu_rcb.lef``
    * - Timing, slow corner (SS, 0.63 V, 100 C)
@@ -26,7 +27,7 @@ Views
    * - Netlist
      - ``coypu_rcb.v``
    * - Parasitics
-     - ``coypu_rcb_ss.spef``, ``coypu_rcb_ff.spef``
+     - ``coypu_rcb.spef``, from the kit's one set of extraction rules
    * - Constraints
      - ``coypu_rcb_func.sdc``, ``coypu_rcb_shift.sdc``
 

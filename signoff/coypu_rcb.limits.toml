@@ -92,3 +92,9 @@ max = 16
 [[goal]]
 figure = "bench_train_cycles"
 max = 2048
+
+# Outline: 62% utilization of the area left free by the macros, their halos and the keep-out, on the placed design at
+# the size chosen from the first placements; the macro row sets the width
+[[goal]]
+figure = "die_area_um2"
+max = 28000

@@ -25,7 +25,7 @@ module update_step (
 
   localparam int WEIGHT_WIDTH = 35;
   localparam int STEP_WIDTH   = 53;
-  localparam int ROWS         = 4 * 7 + 1;
+  localparam int ROWS         = 4 * 7 + 2;
 
   // Position of the highest one, 0 for zero
   function automatic logic [5:0] leading_position(input logic [52:0] value);
@@ -83,7 +83,7 @@ module update_step (
   logic [STEP_WIDTH-1:0]             reference_offset;
   logic [1:0][STEP_WIDTH-1:0]        reference_reduced;
   logic [1:0][STEP_WIDTH-1:0]        reference_partial;
-  logic [STEP_WIDTH-1:0]             reference_row;
+  logic [1:0][STEP_WIDTH-1:0]        reference_held;
 
   logic [3:0][STEP_WIDTH-1:0]        tap_offsets;
   logic [STEP_WIDTH-1:0]             offset_total;
@@ -204,8 +204,10 @@ module update_step (
     reference_partial <= reference_reduced;
   end
 
+  // Hold the weighted reference in carry-save form. Its two rows join the tap tree, which leaves the
+  // carry-propagate add to the step's final adder, out of this stage.
   always_ff @(posedge clk) begin
-    reference_row <= reference_partial[0] + reference_partial[1];
+    reference_held <= reference_partial;
   end
 
   // Multiply the weights by the upper 12 bits of the newest taps
@@ -239,7 +241,7 @@ module update_step (
     );
   end
 
-  assign rows[ROWS-1] = reference_row;
+  assign rows[ROWS-1 -: 2] = reference_held;
 
   update_compressor #(
     .ROWS   (ROWS),

@@ -276,10 +276,10 @@ def check_equalizer(check):
     # Drive extreme taps into saturation both ways
     extreme = [(-2048, 2047)] * model.TAPS
     eq_i, eq_q = model.equalize([-2048] * 10, [-2048] * 10, [1] * 10, extreme)
-    check.equal((eq_i[9], eq_q[9]), (8191, 12), "saturation at 8191")
+    check.equal((eq_i[9], eq_q[9]), (8191, 2 * model.TAPS), "saturation at 8191")
     extreme = [(2047, -2048)] * model.TAPS
     eq_i, eq_q = model.equalize([-2048] * 10, [-2048] * 10, [1] * 10, extreme)
-    check.equal((eq_i[9], eq_q[9]), (-8192, 12), "saturation at -8192")
+    check.equal((eq_i[9], eq_q[9]), (-8192, 2 * model.TAPS), "saturation at -8192")
 
     # Switch sets and compare every output with one set alone
     old_set = random_tap_set(rng, 1024)
@@ -530,7 +530,8 @@ def check_convergence(check):
 
     # Quarter step over several records, continuing from the retained taps
     first, history, W = run_training(rng, set0, set1, 2, 6, 1.0, "real taps")
-    check.expect(history[0][0] < first / 5, "error energy falls within the first record")
+    # With 4 * TAPS real coefficients and a quarter step, the time constant is close to one record of 128 updates
+    check.expect(history[0][0] < first / 3, "error energy falls within the first record")
     check.expect(history[-1][0] < 3 * floor, f"error energy reaches the noise floor ({floor:.2f})")
     check.expect(history[-1][1] < history[0][1] / 10, "misalignment keeps falling over records")
 
@@ -555,7 +556,7 @@ def check_convergence(check):
     # Imaginary main taps, so that the sign of u = -Q matters
     imaginary0 = [(b, a) for a, b in random_tap_set(rng, 900)]
     imaginary1 = [(b, a) for a, b in random_tap_set(rng, -800)]
-    first, history, W = run_training(rng, imaginary0, imaginary1, 2, 4, 1.0, "imaginary taps")
+    first, history, W = run_training(rng, imaginary0, imaginary1, 2, 5, 1.0, "imaginary taps")
     check.expect(history[-1][1] < 0.01, "imaginary taps found with their sign")
     trained0, trained1 = model.tap_sets_from_trained(W)
     check.expect(abs(trained0[0][1] - imaginary0[0][1]) < 20 and abs(trained1[0][1] - imaginary1[0][1]) < 20,

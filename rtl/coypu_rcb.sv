@@ -1,6 +1,6 @@
 // COYPU-RCB top
 module coypu_rcb #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

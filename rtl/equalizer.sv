@@ -1,6 +1,6 @@
 // Subband equalizer
 module equalizer #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic               clk,
   input  logic               reset,

@@ -1,6 +1,6 @@
 // Tap store and set loader
 module tap_store #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,6 +1,6 @@
 // NLMS update engine
 module update_engine #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic         clk,
   input  logic         reset,

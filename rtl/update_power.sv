@@ -1,6 +1,6 @@
 // Regressor power accumulation
 module update_power #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -1,6 +1,6 @@
 // Regressor store and group selection
 module update_regressor #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic              clk,
   input  logic              scan_en,

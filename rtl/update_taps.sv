@@ -1,6 +1,6 @@
 // Trained taps and write-back
 module update_taps #(
-  parameter int TAPS = 6
+  parameter int TAPS = 7
 ) (
   input  logic              clk,
   input  logic              reset,

@@ -88,7 +88,7 @@ module coypu_rcb_tb;
 
   // Constants shared with the case generator
   logic [31:0] constants [0:5];
-  int taps = 6;
+  int taps = 7;
   int strobe_slot = 7;
   int latency_spec = 14;
   int group_delay = 4;

@@ -18,7 +18,7 @@ REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 ORFS_SETTINGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) $(ORFS_SETTINGS)
+  WORK_HOME=$(ORFS_WORK) FLOW_NETLIST=$(CURDIR)/$(BUILD)/synth.v $(ORFS_SETTINGS)
 
 .PHONY: all synth floorplan place cts route gds final early views check-floorplan check-flow equiv model cases four-state \
   function ci signoff clean FORCE

@@ -5,8 +5,10 @@ export DESIGN_NICKNAME = coypu_rcb
 export PLATFORM = asap7
 
 # Design
-export VERILOG_FILES = $(DESIGN_DIR)/../build/coypu_rcb/synth.v
-export SYNTH_NETLIST_FILES = $(DESIGN_DIR)/../build/coypu_rcb/synth.v
+# The Makefile passes the netlist of its own build folder
+FLOW_NETLIST ?= $(DESIGN_DIR)/../build/coypu_rcb/synth.v
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(DESIGN_DIR)/../constraints/coypu_rcb_flow.sdc
 
 # Cells and corners
@@ -23,17 +25,19 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 
 # Floorplan
 # The die is sized for 62% utilization of the rows left by the macro row, its halos and channels, and the
-# keep-out, from a placement of the full design (69,360 cells synthesized, 12,270 flops):
-#   placed cells, taps included                     11,300 um2
-#   rows at 62%                   11,300 / 0.62 =   18,230 um2
+# keep-out, from a placement of the full design at TAPS = 7 (73,770 cells synthesized):
+#   placed cells, taps included                     12,258 um2
+#   rows at 62%                   12,258 / 0.62 =   19,770 um2
 #   macro row band above the rows in its channels    7,570 um2 (macros 6,330, halos and back gaps 1,240)
 #   keep-out 20 x 20 with its row margin               420 um2
 #   core margin of one row pitch and row rounding      260 um2
-#   die                                             26,480 um2, or 203.0 x 130.4 um (1.56:1)
+#   sum                                             28,020 um2
+# The height is rounded down to a whole row, 137.70 um or 510 rows of 0.27 um, which keeps the die within its
+# budget of 28,000 um2: 27,960 um2, or 203.0 x 137.7 um (1.47:1), with 62.3% of the free rows used.
 # The macro row fits this width: 158.8 um of macros, two 2 um gaps between pairs, five pin channels of about
 # 5.5 um and the gap for the south pins.
-export DIE_AREA = 0 0 203.04 130.41
-export CORE_AREA = 0.54 1.08 202.5 129.33
+export DIE_AREA = 0 0 203.04 137.70
+export CORE_AREA = 0.54 1.08 202.5 136.62
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

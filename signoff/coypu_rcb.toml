@@ -2,10 +2,14 @@ include = "signoff/coypu_rcb.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder of the layout under sign-off
+[vars]
+build = "build/coypu_rcb"
+
 [files]
-synth = "build/coypu_rcb/synth.v"
-def = "build/coypu_rcb/final.def"
-gds = "build/coypu_rcb/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]

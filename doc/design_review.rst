@@ -136,3 +136,28 @@ Second review
        ``out_valid`` follows both valids of the centre sample, and an update whose window holds an invalid word has a zero
        step.
      - ``test=corner``: invalid samples inside a window and one subband invalid
+
+Review of the step stage change
+-------------------------------
+
+The change that keeps the weighted reference in carry-save form (see "Loop and timing" in :doc:`specification`) was
+reviewed from the specification and the change alone. The reviewer worked the arithmetic modulo 2\ :sup:`53` through both
+trees on 20,000 random and corner rows, followed every path's register count into the tree, and compared tree depths,
+and showed no fault. The row records the case that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - minor
+     - One stage of the step added the two rows of the weighted reference with a 53-bit carry-propagate adder, about
+       635 ps of logic at SS against a 678 ps period, so the flow's timing failed by 32 ps there.
+     - Both rows enter the step's tap tree, which stays at five levels, and the add is left to the step's final adder.
+       The loop keeps ``TAPS + 6`` cycles.
+     - Every testbench run checks the step bit-exactly through the taps and the log; the run table gives the stage's slack

@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The block is a rectangle of 203.04 x 130.41 um (1.56:1), wider from west to east along the data flow. Data enters on the
+The block is a rectangle of 203.04 x 137.70 um (1.47:1), wider from west to east along the data flow. Data enters on the
 west edge, leaves on the east edge, and the ring, clocks, resets and scan come in on the south edge. The outline is set by
 ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, and ``scripts/check_floorplan.py`` holds every placed design to the
 rules on this page.
@@ -18,18 +18,21 @@ placement of the full design and not from the synthesized netlist.
 
    * - Item
      - Area (um2)
-   * - Placed cells, taps included
-     - 11,300
-   * - Rows at 62% (11,300 / 0.62)
-     - 18,230
+   * - Placed cells at ``TAPS = 7``, taps included
+     - 12,258
+   * - Rows at 62% (12,258 / 0.62)
+     - 19,770
    * - Macro row band, macros 6,330 and halos and back gaps 1,240
      - 7,570
    * - Keep-out with its row margin
      - 420
    * - Core margin and row rounding
      - 260
-   * - Die
-     - 26,480
+   * - Sum
+     - 28,020
+
+The height is then rounded down to a whole row, 137.70 um (510 rows of 0.27 um), which keeps the die within its budget of
+28,000 um2. The die is 27,958 um2, and the placed cells use 62.3% of the free rows.
 
 The macro row fixes the width: 158.8 um of macros, two 2 um gaps between pairs, five pin channels of about 5.5 um and the
 gap for the south pins. The height follows from the area.

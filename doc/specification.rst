@@ -6,9 +6,11 @@ subband with complex taps that it trains itself. It is one flat hard macro on AS
 1.475 GHz (0.678 ns) at SS, 0.63 V, 100 C. The digitizer ASIC carries four instances, one per input channel, joined by a
 daisy-chained register ring.
 
-The RTL is frozen at commit 6af6547 with ``TAPS = 6``, and the outline with it: a die of 203.04 x 130.41 um
-(26,478 um2) with the core at (0.54, 1.08) to (202.50, 129.33) um. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit 9e53ca9 with ``TAPS = 7``, and the outline with it: a die of 203.04 x 137.70 um
+(27,958 um2) with the core at (0.54, 1.08) to (202.50, 136.62) um. ``TAPS`` was set from two routed placements of the
+full design, 74,437 standard cells at ``TAPS = 6`` and 82,873 at ``TAPS = 7``, the latter nearer the planned 80,000. The
+earlier freeze at ``TAPS = 6`` was reopened for that, and for the step stage described under "Loop and timing". After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 This document fixes every word width, format and rule that the RTL, the reference model and the testbench share. The
 ports and registers as seen from outside are in :doc:`interface`, and the physical plan is in :doc:`floorplan`.
@@ -75,7 +77,7 @@ both I and Q. Every stage and the parity of ``k`` advance on every cycle, valid 
 Equalizer
 ~~~~~~~~~
 
-Each subband has a complex FIR of ``TAPS`` taps (the sizing parameter, 6 in this design, 3 to 8 accepted). With tap
+Each subband has a complex FIR of ``TAPS`` taps (the sizing parameter, 7 in this design, 3 to 8 accepted). With tap
 ``w_i = a_i + j b_i`` and sample ``x[k] = I[k] + j Q[k]``, the accumulator is exact and the output is rounded and
 saturated::
 
@@ -337,6 +339,10 @@ The prediction products, error, step, deltas and write-back form one loop, which
 most 15 cycles, so that the record's 128 updates and the first update's lead finish within 2,048 cycles of the training
 command. The cycle in which the core performs the write to ``COMMAND`` is cycle 0 of the run. Each update records the cycle
 of its write-back as a 12-bit stamp in the log.
+
+The loop takes ``TAPS + 6`` cycles, 13 at ``TAPS = 7`` and 14 at the largest size, and a record of 128 updates trains in
+1,697 cycles at ``TAPS = 7``. In the step, the weighted reference stays in carry-save form and enters the tap products'
+tree as two rows, so that no stage holds a carry-propagate add besides the step's final adder.
 
 Starting taps
 ~~~~~~~~~~~~~

@@ -54,6 +54,10 @@ multipliers, the hottest logic, lie around the keep-out, and the interpolators, 
 update engine fills the northern band. Bank read data is registered at the banks and pipelined north, which costs only lead
 cycles ahead of the update loop.
 
+.. figure:: floorplan_units.png
+
+   Placed cells of the routed layout coloured by unit, with the macros, the keep-out and the pin groups outlined.
+
 Keep-out
 --------
 

@@ -68,3 +68,23 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 65,866 synthesized, 74,437 placed
      - 26,478 (die)
      - r05_signoff_pass.rst
+   * - r07
+     - GDS at TAPS = 7 in the r05 outline (trial)
+     - +8.1 (flow)
+     - 0
+     - 
+     - 
+     - 0
+     - 73,770 synthesized, 82,873 placed
+     - 26,478 (die)
+     - r07_taps7_trial.rst
+   * - r08
+     - GDS, 203.04 x 137.70 um; slack, electrical and clocks checks
+     - +13.6
+     - 0
+     - +9.2
+     - 0 (75 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 82,317 placed
+     - 27,958 (die)
+     - r08_outline_taps7.rst

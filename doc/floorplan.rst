@@ -49,10 +49,12 @@ macros by master name and places them on the M4 track grid.
 Main pipeline and update engine
 -------------------------------
 
-The band directly north of the macro row holds the main pipeline, from the west pins to the east pins. The equalizer
-multipliers, the hottest logic, lie around the keep-out, and the interpolators, mixers and sum follow to the east. The
-update engine fills the northern band. Bank read data is registered at the banks and pipelined north, which costs only lead
-cycles ahead of the update loop.
+The standard cells are placed by the flow's timing-driven global placement, with no fences, so the figure below shows
+where the units settle rather than a plan. The update engine, which reads all eight banks, takes the middle of the die
+over the macro row and around the keep-out. One equalizer lies by the west pins, and the other in the south-east, beside
+the interpolators, the recombiner, the tap store and the east pins. The subband samples that cross the die to it pass
+through the input port registers and the equalizer's own broadcast registers, so the crossing costs no cycle of latency.
+Bank read data is registered at the banks, which costs only lead cycles ahead of the update loop.
 
 .. figure:: floorplan_units.png
 

@@ -20,7 +20,7 @@ ORFS_SETTINGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) FLOW_NETLIST=$(CURDIR)/$(BUILD)/synth.v $(ORFS_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds final early views check-floorplan check-flow equiv model cases four-state \
+.PHONY: all synth floorplan place cts route gds final early views pictures check-floorplan check-flow equiv model cases four-state \
   function ci signoff clean FORCE
 all: gds
 FORCE:
@@ -139,50 +139,89 @@ ci: function gds early check-floorplan check-flow check-scan check-cells equiv
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 
-# Small layout picture for the README
+# Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-doc/layout.png: $(BUILD)/final.gds flow/picture.py
-	env PICTURE_GDS=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 $(PYTHON_KLAYOUT) flow/picture.py
+picture_run = env PICTURE_DEF=$< PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_FILE=$@ PICTURE_WIDTH=$(1) \
+  $(PYTHON_KLAYOUT) flow/picture.py
+pictures: doc/layout.png doc/floorplan_units.png
+doc/layout.png: $(BUILD)/final.def flow/picture.py
+	$(call picture_run,600)
+doc/floorplan_units.png: $(BUILD)/final.def flow/picture.py
+	$(call picture_run,1400)
 
-# Hand-off views: abstract, Liberty at SS and FF each from a session of its own, netlist, parasitics, constraints
+# Hand-off views: layout, abstract, Liberty at SS and FF each from a session of its own, netlist, parasitics, and the
+# constraints of each mode with their clock references resolved on the routed layout
 VIEWS = $(BUILD)/views
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))) \
   $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(LIB_DIR)/$(name).lib)
 FINAL_DB = $(RESULTS)/6_final.odb
-view_run = echo "views: $(notdir $(2))" && env VIEW=$(1) VIEW_FILE=$(2) VIEW_LIBS='$(strip $(call corner_libs,$(3)))' VIEW_SDC=$(VIEWS)/view.sdc \
-  VIEW_LIBRARY=$(DESIGN)_$(4) LAYOUT_DB=$(FINAL_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(call run_layout,flow/views.tcl,$(2).log)
+ARRIVAL_SCRIPT = /opt/signoff/sdc.tcl
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+COMMITTED_VIEWS = $(addprefix views/$(DESIGN),.lef _ss.lib _ff.lib)
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# Run one view: $(call view_run,VIEW,FILE,CORNER,SDC)
+view_run = echo "views: $(1) $(notdir $(2))" && env VIEW=$(1) VIEW_FILE=$(2) VIEW_DESIGN=$(DESIGN) VIEW_SDC=$(4) \
+  VIEW_LIBS='$(strip $(call corner_libs,$(3)))' VIEW_FAST_LIBS='$(strip $(call corner_libs,FF))' \
+  VIEW_LIBRARY=$(basename $(notdir $(2))) VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN).spef \
+  VIEW_ARRIVAL_SCRIPT=$(ARRIVAL_SCRIPT) LAYOUT_DB=$(FINAL_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(call run_layout,flow/views.tcl,$(2).$(1).log)
 
-# Leave out the input drivers, which the top level adds by itself
-$(VIEWS)/view.sdc: constraints/$(DESIGN)_func.sdc
-	@mkdir -p $(VIEWS)
-	grep -v "^set_driving_cell" $< > $@
+.PHONY: views-update port-timing
+views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+# Build the views ahead of sign-off, which compares them with the committed copies
+signoff: views
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
-	@$(call view_run,lef,$@,SS,ss)
+	@$(call view_run,lef,$@,SS)
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
-	@$(call view_run,netlist,$@,SS,ss)
+	@$(call view_run,netlist,$@,SS)
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
-	@$(call view_run,spef,$@,SS,ss)
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call view_run,spef,$@,SS)
+
+# Resolve the clock references of a mode, then read the result alone with the netlist and parasitics. A warning or
+# error while the check reads it, such as a name that matches nothing, fails the view.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef flow/views.tcl
+	@rm -f $@
+	@$(call view_run,sdc,$@,SS,$<)
+	@$(call view_run,check,$@,SS) || { rm -f $@; exit 1; }
+	@awk '/^views: reading /{reading = 1} /^views: read /{reading = 0} reading && /WARNING|ERROR/{print; bad = 1} \
+	  END {exit bad}' $@.check.log || { echo "views: $(notdir $@) does not read cleanly"; rm -f $@; exit 1; }
+	@grep -h "^views: " $@.sdc.log $@.check.log
+
+# Leave out the input drivers, which write_timing_model would count into every arc
+$(VIEWS)/view.sdc: $(VIEWS)/$(DESIGN)_func.sdc
+	grep -v "^set_driving_cell" $< > $@
 
 $(VIEWS)/$(DESIGN)_ss.lib: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
-	@$(call view_run,liberty,$@,SS,ss)
+	@$(call view_run,liberty,$@,SS,$(VIEWS)/view.sdc)
+	@grep -h "^views: " $@.liberty.log
 
 $(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/final.gds $(VIEWS)/view.sdc flow/views.tcl
-	@$(call view_run,liberty,$@,FF,ff)
+	@$(call view_run,liberty,$@,FF,$(VIEWS)/view.sdc)
+	@grep -h "^views: " $@.liberty.log
+
+# Print the port timing of the views against the last sign-off run, for the integration notes
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
+port-timing: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_func.sdc
+	$(PYTHON) scripts/port_timing.py --views $(VIEWS) --signoff $(SIGNOFF_TIMING)
+
+# Copy the abstract and timing views into views/, which is committed
+views-update: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	@mkdir -p views
+	cp $^ views/
+	@head -qn 1 $(COMMITTED_VIEWS)
 
 clean:
 	rm -rf $(BUILD)

@@ -68,6 +68,16 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 65,866 synthesized, 74,437 placed
      - 26,478 (die)
      - r05_signoff_pass.rst
+   * - r06
+     - timing analysis of r05: two timers by two extractions
+     - -32.1 (flow check), +9.3 (sign-off)
+     - 
+     - +4.0
+     - 
+     - 
+     - 
+     - 
+     - r06_flow_against_signoff.rst
    * - r07
      - GDS at TAPS = 7 in the r05 outline (trial)
      - +8.1 (flow)

@@ -132,8 +132,9 @@ SIGNOFF_CORES ?= 8
 function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# Continuous integration: function, the full flow through routing and GDS, and every own check of the layout
-ci: function gds early check-floorplan check-flow check-scan check-cells equiv
+# Continuous integration: function, the testbench across the TAPS range, the full flow through routing and GDS, and every
+# own check of the layout
+ci: function bench-range gds early check-floorplan check-flow check-scan check-cells equiv
 
 # Whole sign-off from a clean checkout
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
@@ -226,5 +227,5 @@ views-update: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN
 clean:
 	rm -rf $(BUILD)
 
-# Scan, threshold and fanout checks
+# Own checks of the layout, and the testbench across the TAPS range
 include checks.mk

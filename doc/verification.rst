@@ -56,11 +56,57 @@ cases and compares them with the committed files. Each run ends with ``BENCH PAS
 ``scripts/four_state_sim.py`` runs the two reset runs in the four-state simulator and fails when any control output
 (``out_valid``, ``ring_out_valid``) is unknown after reset. With ``--bad-input`` it feeds an unknown valid bit and must fail.
 
+Runs across the TAPS range
+--------------------------
+
+The design is built at ``TAPS`` = 7, and ``make bench-range`` also runs the testbench at 3 and 8, the ends of the accepted
+range. For each size, ``scripts/bench_range.py`` writes the cases with ``tests/gen_cases.py --taps N --out FOLDER`` into
+``build/range/``, builds the testbench in Verilator with the define ``BENCH_TAPS`` set to that size, and runs
+``test=workload``, ``test=switch`` and ``test=corner`` side by side. With the define, the testbench passes ``TAPS`` to the
+design and fails at the start on cases written for another size. Without it, as in sign-off, the design keeps its own
+value. The script fails on a failed or timed-out run, on a missing ``FIGURE`` line of the workload, on an update loop over
+15 cycles or a training run over 2,048 cycles, and when Verilator is missing. The target takes about three minutes with
+four build jobs.
+
+.. list-table:: Workload figures by size
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Update loop
+     - 128 updates
+     - Latency
+   * - 3
+     - 9 cycles
+     - 1,177 cycles
+     - 14 cycles
+   * - 7
+     - 13 cycles
+     - 1,697 cycles
+     - 14 cycles
+   * - 8
+     - 14 cycles
+     - 1,827 cycles
+     - 14 cycles
+
+The loop takes ``TAPS`` + 6 cycles at each of these sizes. With ``--bad-input`` each size gets the cases of the other end
+of the range, and every run fails on the size check. All eight runs of the testbench pass at 3 and 8 as well (``--tests``
+with every run name), although the target runs three of them.
+
+``make bench-range-fault`` builds ``TAPS`` = 8 with the reciprocal's ``valid_out`` stuck at 1 in a copy of
+``rtl/reciprocal.sv``, and passes only when a run fails. The copy is built without the RTL's assertions, as the mutants
+are, so only the testbench can catch the fault. The logged steps of the workload and corner runs differ from the model at
+8, and also at 7, so the sign-off mutant run at 7 now catches it. At ``TAPS`` = 3 the fault passes all three runs, and at
+6 it survived every earlier mutant run. At these sizes the regressor power still holds its value in the cycle after its
+valid, so the gain is the same.
+
 Known weaknesses
 ----------------
 
-The mutants below survive the testbench, because no port shows them under the traffic that
-:doc:`interface` allows.
+The last mutant run at ``TAPS`` = 7 caught 28 of 30 mutants over all modules, with one more proved equivalent, and 17 of
+20 in control logic. The five below survive, because no port shows them under the traffic that :doc:`interface` allows.
+The testbench drives and watches the ports only, as the sign-off command requires of a bench, so it cannot assert on an
+internal enable such as the log macro's. Each mutant was also planted in a copy of its file, built without assertions at
+``TAPS`` = 3 and 8, and passed all eight runs at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -77,20 +123,16 @@ The mutants below survive the testbench, because no port shows them under the tr
      - The log macro then reads the word at ``MEM_ADDR`` on every cycle without a training write. ``MEM_RDATA`` takes
        the log's read register only in the cycle of a firmware log read, at the same ``MEM_ADDR``, because the core
        runs one access at a time. Only the macro's activity changes
-   * - ``reciprocal.sv`` line 219, ``valid_out`` stuck at 1
-     - The gain then comes from the reciprocal one cycle after its valid. The regressor power holds its value in that
-       cycle, because the slot after the last tap group adds zero at ``TAPS`` = 6, so the gain is the same. It would
-       show at ``TAPS`` = 8, where the slot counter wraps to tap group 0, and the bench does not override parameters
-   * - ``update_step.sv`` line 313, ``weight_valid`` set in reset
+   * - ``update_step.sv`` line 315, ``weight_valid`` set in reset
      - One stray valid runs down the step pipeline after a reset and can reload the held step when a reset of under
        six cycles cuts an update. Every update loads its own step before its deltas and its log word, and training
        needs a new capture after a core reset, so the stray step never reaches a tap, the log or a port
    * - ``update_error.sv`` line 134, ``partial_valid`` stuck at 1
      - The held error then also loads when the last-group flag of an update cut by a short reset leaves the pipeline.
        The next update overwrites it before it is logged
-   * - ``update_regressor.sv``, the tap-0 register loads on every transfer cycle
-     - It loads the same word on the five extra cycles, so only power changes. One mutant run set it aside as such, and a
-       later one, on a loaded machine, left its proof undecided, which counts as a survivor
+   * - ``update_regressor.sv`` line 57, the tap-0 register loads on every transfer cycle
+     - It loads the same word on the other ``TAPS`` - 1 cycles of the transfer, so only power changes. One mutant run
+       set it aside as such, and the later ones left its proof undecided, which counts as a survivor
 
 Own checks of the layout
 ------------------------

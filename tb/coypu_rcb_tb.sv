@@ -57,7 +57,14 @@ module coypu_rcb_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // Build with BENCH_TAPS defined to run the design at another size than its own
+`ifdef BENCH_TAPS
+  coypu_rcb #(
+    .TAPS(`BENCH_TAPS)
+  ) dut (
+`else
   coypu_rcb dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -1124,7 +1131,7 @@ module coypu_rcb_tb;
     $display("FIGURE train_cycles %0d", stamps[127]);
     if (latency != latency_spec) fail($sformatf("latency %0d cycles, specified %0d", latency, latency_spec));
     if (latency > 16) fail("latency above the 16-cycle goal");
-    if (longest > 16) fail("update interval above the 16-cycle goal");
+    if (longest > 15) fail("update loop above its 15-cycle limit");
     if (stamps[127] > 2048) fail("training above the 2,048-cycle goal");
     if (stamps[0] == 0) fail("update 0 stamped at cycle 0 of the run");
 
@@ -1768,10 +1775,13 @@ module coypu_rcb_tb;
     if (data == 16'd0 || data >= 16'd128) fail($sformatf("UPDATES %0d during a training run", data));
     write_register(REG_MU_SHIFT, 16'd9);
     write_register(REG_TRAIN_CONFIG, 16'h000A);
+
+    // Confirm that the run outlasts the settings writes. At TAPS = 3 it ends soon after the last request below, so
+    // this read comes before the refused commands.
+    expect_status_bit(STATUS_TRAIN_BUSY, 1'b1, "testbench: training still running after the settings were written");
     expect_access(1'b1, REG_COMMAND, COMMAND_CAPTURE, RING_BUSY, "capture during training");
     expect_access(1'b1, REG_COMMAND, COMMAND_SELECT | 16'(4 << 4), RING_BUSY, "select during training");
     expect_access(1'b1, REG_COMMAND, COMMAND_TRAIN, RING_BUSY, "training during training");
-    expect_status_bit(STATUS_TRAIN_BUSY, 1'b1, "testbench: training still running after its requests");
     wait_status(STATUS_TRAIN_BUSY, 1'b0, 40, "training finished");
     train_seen_done = cycle;
     expect_register(REG_UPDATES, 16'd128, "UPDATES");
@@ -1846,6 +1856,12 @@ module coypu_rcb_tb;
     strobe_slot = int'(constants[1]);
     latency_spec = int'(constants[2]);
     group_delay = int'(constants[3]);
+`ifdef BENCH_TAPS
+    if (taps != `BENCH_TAPS) begin
+      fail($sformatf("cases are written for TAPS = %0d, the design is built with TAPS = %0d", taps, `BENCH_TAPS));
+      finish_run();
+    end
+`endif
     for (int s = 0; s < 3; s++) begin
       $readmemh($sformatf("%s/stim_%s.hex", CASES, stim_name(s)), word_load);
       for (int k = 0; k < PERIOD; k++) stim_mem[s * PERIOD + k] = word_load[k][49:0];

@@ -17,7 +17,7 @@ SEED = 20261220
 
 PERIOD = 2048
 REFERENCE_PERIOD = model.REFERENCE_PERIOD
-TAPS = model.TAPS
+MIN_TAPS = 3
 MAX_TAPS = 8
 
 # Delayed strobes pair with samples k = 7 mod 16, so a record starts at 8 mod 16
@@ -184,13 +184,13 @@ def extended(values, count=HISTORY):
 
 # References, indexed by the sample that the delayed strobe pairs them with
 
-def target_reference(stim, target, rng):
+def target_reference(stim, target, rng, taps):
     reference = []
     for k in range(PERIOD):
         total = 0
         for subband in (0, 1):
             prefix = f"sb{subband}_"
-            for i in range(TAPS):
+            for i in range(taps):
                 m = (k - i) % PERIOD
                 if stim[prefix + "valid"][m]:
                     a, b = target[i][subband]
@@ -206,21 +206,17 @@ def random_reference(rng):
 
 # Tap sets
 
-def tap_words(tap_set):
+def tap_words(tap_set, taps):
     return [model.pack_tap_word(tap_set[i][0][0], tap_set[i][0][1],
-                                tap_set[i][1][0], tap_set[i][1][1]) for i in range(TAPS)]
+                                tap_set[i][1][0], tap_set[i][1][1]) for i in range(taps)]
 
 
-def equalizer_sets(words):
-    return model.tap_sets_from_words(words, TAPS)
-
-
-def eq_table(stim, words):
-    set0, set1 = equalizer_sets(words)
+def eq_table(stim, words, taps):
+    set0, set1 = model.tap_sets_from_words(words, taps)
     eq0_i, eq0_q = model.equalize(extended(stim["sb0_i"]), extended(stim["sb0_q"]),
-                                  extended(stim["sb0_valid"]), set0, TAPS)
+                                  extended(stim["sb0_valid"]), set0, taps)
     eq1_i, eq1_q = model.equalize(extended(stim["sb1_i"]), extended(stim["sb1_q"]),
-                                  extended(stim["sb1_valid"]), set1, TAPS)
+                                  extended(stim["sb1_valid"]), set1, taps)
     table = []
     for k in range(HISTORY, HISTORY + PERIOD):
         word = model.to_field(eq0_i[k], 14)
@@ -231,13 +227,13 @@ def eq_table(stim, words):
     return table
 
 
-def output_table(stim, words, parity):
-    set0, set1 = equalizer_sets(words)
+def output_table(stim, words, parity, taps):
+    set0, set1 = model.tap_sets_from_words(words, taps)
     count = HISTORY + PERIOD
     outputs = model.datapath(extended(stim["sb0_i"]), extended(stim["sb0_q"]),
                              extended(stim["sb0_valid"]), extended(stim["sb1_i"]),
                              extended(stim["sb1_q"]), extended(stim["sb1_valid"]),
-                             [parity] * count, set0, set1, TAPS)
+                             [parity] * count, set0, set1, taps)
     return [(int(valid) << 56) | sample for valid, sample in outputs[HISTORY:]]
 
 
@@ -300,15 +296,24 @@ def patch_record(record, patches):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write")
+    parser.add_argument("--taps", type=int, default=model.TAPS,
+                        help=f"taps per subband, {MIN_TAPS} to {MAX_TAPS} (default {model.TAPS}, the model's)")
     parser.add_argument("--check", action="store_true",
                         help="write to a scratch folder and compare with the committed cases")
     args = parser.parse_args()
 
+    # Keep tests/cases at the model's size
+    if not MIN_TAPS <= args.taps <= MAX_TAPS:
+        parser.error(f"--taps {args.taps} is outside {MIN_TAPS} to {MAX_TAPS}")
+    if args.taps != model.TAPS and args.out.resolve() == CASES.resolve():
+        parser.error(f"cases at TAPS = {args.taps} need a folder of their own (--out); "
+                     f"{CASES} holds TAPS = {model.TAPS}")
+
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:
-            generate(Path(scratch))
+            generate(Path(scratch), args.taps)
             return compare(Path(scratch), args.out)
-    generate(args.out)
+    generate(args.out, args.taps)
     return 0
 
 
@@ -330,14 +335,15 @@ def compare(fresh, committed):
     return 0
 
 
-def generate(out):
+def generate(out, taps):
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(SEED)
+    print(f"cases at TAPS = {taps}", flush=True)
 
     # Write the constants that the testbench shares with this generator
     print("constants", flush=True)
     write_hex(out, "constants.hex", "TAPS, strobe slot, latency, group delay, period, record phase",
-              [TAPS, STROBE_SLOT, model.LATENCY_CYCLES, model.INTERP_DELAY, PERIOD, RECORD_PHASE], 8)
+              [taps, STROBE_SLOT, model.LATENCY_CYCLES, model.INTERP_DELAY, PERIOD, RECORD_PHASE], 8)
 
     # Build the stimuli
     print("stimuli", flush=True)
@@ -351,8 +357,8 @@ def generate(out):
 
     # Build the references
     print("references", flush=True)
-    references = {"real": target_reference(stimuli["main"], TARGET_REAL, rng),
-                  "imag": target_reference(stimuli["main"], TARGET_IMAG, rng),
+    references = {"real": target_reference(stimuli["main"], TARGET_REAL, rng, taps),
+                  "imag": target_reference(stimuli["main"], TARGET_IMAG, rng, taps),
                   "zero": random_reference(rng),
                   "full": random_reference(rng)}
     for name, reference in references.items():
@@ -362,9 +368,10 @@ def generate(out):
 
     # Write the stored tap sets
     print("tap sets", flush=True)
-    sets = {"unity": tap_words(UNITY), "a": tap_words(SET_A), "b": tap_words(SET_B), "x": tap_words(SET_X)}
+    sets = {name: tap_words(tap_set, taps) for name, tap_set in
+            (("unity", UNITY), ("a", SET_A), ("b", SET_B), ("x", SET_X))}
     for name, words in sets.items():
-        write_hex(out, f"taps_{name}.hex", f"Tap set {name}, tap-store words 0 to {TAPS - 1}", words, 16)
+        write_hex(out, f"taps_{name}.hex", f"Tap set {name}, tap-store words 0 to {taps - 1}", words, 16)
 
     check_record_with_model(stimuli["main"], references["real"], TRAININGS[0][3])
 
@@ -386,19 +393,19 @@ def generate(out):
         patches = PATCHES.get(name, [])
         written = patch_record(record, patches)
         if origin == "reset":
-            W_init = model.initial_taps(TAPS)
+            W_init = model.initial_taps(taps)
         elif origin == "load":
             slot_words = {SLOT_UNITY: sets["unity"], SLOT_A: sets["a"], SLOT_B: sets["b"], SLOT_X: sets["x"]}
-            W_init = model.trained_from_tap_words(slot_words[start_slot], TAPS)
+            W_init = model.trained_from_tap_words(slot_words[start_slot], taps)
         else:
             W_init = trained[origin]["W_final"]
-        result = model.train(record, W_init, mu_shift, TAPS)
+        result = model.train(record, W_init, mu_shift, taps)
         trained[name] = result
         zero_steps = sum(result["zero_step"])
         print(f"  zero steps {zero_steps}, error energy in updates 0-15 {error_energy(result, 0)}, "
               f"in 112-127 {error_energy(result, 112)}", flush=True)
         words = (training_header(case, zero_steps, delay_after, gap, patches) + result["log_words"]
-                 + result["tap_words"] + [0] * (MAX_TAPS - TAPS) + written)
+                 + result["tap_words"] + [0] * (MAX_TAPS - taps) + written)
         description = f"Training {name}: 16 header words, 256 log words with zero stamps, {MAX_TAPS} tap words"
         if patches:
             description += f", {len(patches)} pairs of record cycle and word that firmware writes before the run"
@@ -411,8 +418,9 @@ def generate(out):
     assert all(trained["corner_zero"]["zero_step"]), "a zero record gives zero steps"
     assert trained["parity_even"]["tap_words"] == trained["parity_odd"]["tap_words"]
     assert sum(trained["corner_gap"]["zero_step"]) >= (GAP_END - GAP_START) // REFERENCE_PERIOD
+    # The largest prediction is 4 * taps * 2048 * 2048, so the error's upper bits depend on the size
     full_errors = [abs(e) for e in trained["corner_full"]["e"]]
-    assert max(full_errors) > 1 << 26, "the full-scale case must reach the error's upper bits"
+    assert max(full_errors) > taps << 23, "the full-scale case must reach half the largest prediction"
     assert all(len(patches) <= MAX_PATCHES for patches in PATCHES.values())
     tiny = trained["corner_tiny"]
     wide = []
@@ -425,12 +433,12 @@ def generate(out):
     # Write the captures at every strobe phase, one entry per possible record start
     print("capture candidates", flush=True)
     candidates = []
-    W_start = model.trained_from_tap_words(sets["a"], TAPS)
+    W_start = model.trained_from_tap_words(sets["a"], taps)
     first_words = set()
     # Record words 0 and 15 identify the start; word 0 alone is zero in invalid stretches
     for start in range(RECORD_PHASE, PERIOD, REFERENCE_PERIOD):
         record = record_from(stimuli["main"], references["real"], start)
-        result = model.train(record, W_start, CANDIDATE_MU_SHIFT, TAPS)
+        result = model.train(record, W_start, CANDIDATE_MU_SHIFT, taps)
         if (record[0], record[15]) in first_words:
             raise AssertionError(f"record words 0 and 15 at start {start} are not unique")
         first_words.add((record[0], record[15]))
@@ -445,7 +453,7 @@ def generate(out):
         write_hex(out, f"eq_{stim_name}_{set_name}.hex",
                   f"Equalizer outputs of stimulus {stim_name} with set {set_name}: "
                   f"eq0_i, eq0_q, eq1_i, eq1_q from bit 0, 14 bits each",
-                  eq_table(stimuli[stim_name], sets[set_name]), 14)
+                  eq_table(stimuli[stim_name], sets[set_name], taps), 14)
 
     # Write whole outputs for the testbench's own check of its interpolator and mixer
     print("output tables", flush=True)
@@ -454,7 +462,7 @@ def generate(out):
             write_hex(out, f"out_{stim_name}_{set_name}_p{parity}.hex",
                       f"Outputs of stimulus {stim_name} with set {set_name} at constant parity {parity}: "
                       f"bit 56 out_valid, 55:0 out_sample",
-                      output_table(stimuli[stim_name], sets[set_name], parity), 15)
+                      output_table(stimuli[stim_name], sets[set_name], parity, taps), 15)
     print(f"wrote {len(list(out.iterdir()))} files to {out}", flush=True)
 
 

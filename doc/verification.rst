@@ -134,6 +134,100 @@ internal enable such as the log macro's. Each mutant was also planted in a copy 
      - It loads the same word on the other ``TAPS`` - 1 cycles of the transfer, so only power changes. One mutant run
        set it aside as such, and the later ones left its proof undecided, which counts as a survivor
 
+Planted faults
+--------------
+
+Each serious case of :doc:`design_review` that a change to the RTL can express is planted back into a copy of the design
+by a patch in ``tests/faults/``. The sign-off command's ``faults`` check applies each patch, runs the testbench, and fails
+unless a run that passes on the clean design fails on the patched one. All 18 faults are caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - What it breaks
+     - Runs that fail
+   * - ``dr01_parity_free_running``
+     - DR-1
+     - The parity of ``k`` toggles every cycle and is never forced to 0 at a delayed strobe
+     - All eight, on the output sign from the first outputs on
+   * - ``dr01_realigned_not_set``
+     - DR-1
+     - A forced parity change leaves ``STATUS.REALIGNED`` clear
+     - ``test=parity``, ``test=resources``
+   * - ``dr02_switch_all_taps_at_once``
+     - DR-2
+     - Every tap takes the new set in the same cycle, so outputs near a switch mix both sets
+     - ``test=switch`` (no single sample boundary explains the outputs) and five other runs that switch sets
+   * - ``dr03_sixteen_cycle_update``
+     - DR-3
+     - A fixed update interval of 16 cycles
+     - Every run that trains, on the engine's schedule assertion. With assertions off, ``test=workload`` fails on
+       ``update_cycles`` 16 and ``train_cycles`` 2084
+   * - ``dr05_capture_without_strobe``
+     - DR-5
+     - A capture starts the cycle after the command, not after the next delayed strobe
+     - ``test=capture_phase`` (record words match no start) and every other run that captures
+   * - ``dr06_accept_held_request``
+     - DR-6
+     - After a core reset the core accepts a request without first seeing it low
+     - ``test=core_reset`` (a write answered RESET was performed)
+   * - ``dr06_node_waits_through_reset``
+     - DR-6
+     - The ring node keeps its open request through a core reset
+     - ``test=core_reset`` (no response where RESET is expected)
+   * - ``dr07_error_saturated``
+     - DR-7
+     - The logged error is saturated to 24 bits
+     - ``test=corner`` (logged error of the full-scale record)
+   * - ``dr11_zero_power_step``
+     - DR-11
+     - A zero regressor power gives a nonzero step
+     - ``test=corner`` (zero record log) and ``test=workload``
+   * - ``dr13_plain_q_regressor``
+     - DR-13
+     - Plain ``Q`` pairs with the imaginary part in prediction and update
+     - ``test=workload``, ``test=parity`` and four more (log and trained set)
+   * - ``dr14_accept_during_indication``
+     - DR-14
+     - The core arms for a request while its reset indication is raised
+     - ``test=core_reset`` (a write answered RESET was performed)
+   * - ``dr14_indication_follows_reset``
+     - DR-14
+     - The reset indication falls with the reset instead of waiting for the node
+     - ``test=core_reset`` (writes around 4 ns resets get no response)
+   * - ``dr16_always_load_start_set``
+     - DR-16
+     - Every run starts from the stored set, whatever ``TRAIN_CONFIG.LOAD`` says
+     - ``test=workload``, ``test=parity``, ``test=corner``, ``test=ring_reset``, ``test=resources``
+   * - ``dr16_retained_taps_without_reset``
+     - DR-16
+     - The retained taps have no reset value
+     - The same five runs
+   * - ``dr17_equalizer_keeps_invalid_sample``
+     - DR-17
+     - An invalid sample enters the equalizer unchanged instead of as zero
+     - All eight
+   * - ``dr17_capture_keeps_invalid_sample``
+     - DR-17
+     - An invalid sample enters the snapshot word unchanged instead of as zero
+     - ``test=workload``, ``test=parity``, ``test=corner`` (logged error)
+   * - ``dr17_out_valid_one_subband``
+     - DR-17
+     - ``out_valid`` follows ``sb0_valid`` alone
+     - All eight
+   * - ``dr17_invalid_window_step``
+     - DR-17
+     - An update whose window holds an invalid word keeps its step
+     - ``test=workload``, ``test=parity``, ``test=corner``, ``test=ring_reset``, ``test=resources``
+
+The step is formed as ``r1 r 2**10`` plus the sum of ``(-r1 u) w``, so the error exists only in the unit that logs it,
+and the DR-7 fault clips the logged error alone. DR-4, DR-8, DR-9 and DR-10 concern size and floorplan, and DR-12 the
+measurement method and constraints. DR-15 is an interface rule that every run keeps. None of these has RTL to plant. Two
+of the reset faults first log their real errors and then end on the testbench's watchdog, so the last failing line names
+the watchdog.
+
 Own checks of the layout
 ------------------------
 

@@ -81,3 +81,75 @@ from = ["u_registers.response_status", "u_registers.response_data"]
 to = ["u_ring_node.response_status_held", "u_ring_node.response_data_held"]
 reason = "response fields are held stable while the acknowledge is high, and the node loads them only after the synchronized acknowledge rises"
 
+# Planted faults
+[[fault]]
+patch = "tests/faults/dr01_parity_free_running.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr01_realigned_not_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr02_switch_all_taps_at_once.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr03_sixteen_cycle_update.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr05_capture_without_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr06_accept_held_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr06_node_waits_through_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr07_error_saturated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr11_zero_power_step.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr13_plain_q_regressor.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr14_accept_during_indication.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr14_indication_follows_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr16_always_load_start_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr16_retained_taps_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_capture_keeps_invalid_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_equalizer_keeps_invalid_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_invalid_window_step.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_out_valid_one_subband.patch"
+fails = "bench"

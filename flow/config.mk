@@ -61,7 +61,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # repair of limits follows there.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps, the hand-off's 8 ps at FF in sign-off plus the 6.7 ps that the worst hold path lost
+# between the repair's estimate and sign-off's extraction in r06.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -98,3 +98,13 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 82,317 placed
      - 27,958 (die)
      - r08_outline_taps7.rst
+   * - r09
+     - GDS with a 15 ps hold repair margin; slack check
+     - +14.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 82,991 placed
+     - 27,958 (die)
+     - r09_hold_margin.rst

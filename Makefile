@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(ORFS_WORK) FLOW_NETLIST=$(CURDIR)/$(BUILD)/synth.v $(ORFS_SETTINGS)
 
 .PHONY: all synth floorplan place cts route gds final early views pictures check-floorplan check-flow equiv model cases four-state \
-  function ci signoff clean FORCE
+  function ci signoff clone-list clean FORCE
 all: gds
 FORCE:
 
@@ -40,7 +40,7 @@ $(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
 	$(STAMP) floorplan $@ $< "=$(ORFS_SETTINGS)" $(FLOW_SDC) flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	  flow/macros.tcl flow/pdn.tcl
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(STAMP) place $@ $< "=$(ORFS_SETTINGS)" flow/scan_stitch.tcl flow/pins.tcl
+	$(STAMP) place $@ $< "=$(ORFS_SETTINGS)" flow/scan_stitch.tcl flow/clone.tcl flow/pins.tcl
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(STAMP) cts $@ $< "=$(ORFS_SETTINGS)" flow/cts.tcl flow/post_cts.tcl
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
@@ -116,6 +116,12 @@ check-flow: $(BUILD)/final.gds $(BUILD)/final.def
 	    $(call run_layout,flow/flow_checks.tcl,$(FLOW_CHECKS)/$$mode.log) || exit 1; \
 	done
 	$(PYTHON) scripts/check_flow.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log --pending signoff/pending
+	$(PYTHON) scripts/clone_list.py $(REPORTS)/3_clone.rpt $(CLONE_LIST) --check
+
+# Registers cloned by the layout, which the sign-off RTL check must know
+CLONE_LIST = signoff/$(DESIGN).clones.toml
+clone-list: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/clone_list.py $(REPORTS)/3_clone.rpt $(CLONE_LIST)
 
 # Reference model, generated cases and the four-state run
 model:

@@ -46,6 +46,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
+# After the first placement, clone registers above 24 loads or on the worst paths (clone.tcl), then stitch the chains
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4

@@ -1,5 +1,8 @@
 # Scan chains by location
 
+# Clone registers first, so that the clones join the chains
+source [file join [file dirname [info script]] clone.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8

@@ -1,4 +1,4 @@
-include = "signoff/coypu_rcb.limits.toml"
+include = ["signoff/coypu_rcb.limits.toml", "signoff/coypu_rcb.clones.toml"]
 design = "design.json"
 patience = 3
 

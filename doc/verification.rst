@@ -256,8 +256,14 @@ These scripts cover what the sign-off command does not measure. Each was run onc
      - SLVT on at most 32% of the standard cells, and at most 24 loads on any register output after placement
      - SLVT cells and loads added to a copy of the DEF, a truncated DEF
 
-No register is cloned in the flow. The broadcast registers of the RTL keep every register output at or below 24 loads, and
-``make check-cells`` measures it on each routed layout.
+The flow clones registers after the first placement (``flow/clone.tcl``), so that no register output drives more than 24
+loads with its scan input, and ``make check-cells`` measures the loads again on each routed layout. The stage's report,
+``3_clone.rpt`` in the flow's reports, lists every clone with its loads and slack before and after. Clones are scan flops
+in the chains. The equivalence check merges each clone into its original after checking that it has the same master and
+reads the same nets, except the scan input, and then proves the merged netlist equal to the RTL. The sign-off RTL check
+starts each clone in its own random state, so the cloned registers are listed for it in ``signoff/coypu_rcb.clones.toml``,
+which ``make clone-list`` writes from the report and ``make check-flow`` compares with the layout. The cloning stage was
+seen to fail on a load limit of 2, which it cannot meet, and on a clone left with its clock unconnected.
 
 Sign-off
 --------

@@ -143,8 +143,9 @@ function: model cases four-state
 ci: function bench-range gds early check-floorplan check-flow check-scan check-cells equiv
 
 # Whole sign-off from a clean checkout
+SIGNOFF_FLAGS ?=
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)

@@ -81,6 +81,19 @@ from = ["u_registers.response_status", "u_registers.response_data"]
 to = ["u_ring_node.response_status_held", "u_ring_node.response_data_held"]
 reason = "response fields are held stable while the acknowledge is high, and the node loads them only after the synchronized acknowledge rises"
 
+# Hand-off views, committed copies against a fresh build
+[[rebuilt]]
+committed = "views/coypu_rcb.lef"
+built = "$build/views/coypu_rcb.lef"
+
+[[rebuilt]]
+committed = "views/coypu_rcb_ss.lib"
+built = "$build/views/coypu_rcb_ss.lib"
+
+[[rebuilt]]
+committed = "views/coypu_rcb_ff.lib"
+built = "$build/views/coypu_rcb_ff.lib"
+
 # Planted faults
 [[fault]]
 patch = "tests/faults/dr01_parity_free_running.patch"

@@ -56,8 +56,9 @@ Power
 -----
 
 VDD and VSS are pins on the M9 straps of the block's mesh. Feed every M9 strap from the top-level grid. The static IR-drop
-limit of 3% of the supply is shared between the levels, because their drops add. The block's own share is its measured drop
-in the run table, and the rest is the top level's.
+limit of 3% of the supply is shared between the levels, because their drops add. With ideal supplies on its M9 pins the
+block drops 1.63% on VDD and 1.83% on VSS (r10, an estimate on the SRAMs' stated powers), so the top level's grid may add
+at most 1.37% and 1.17% at the block's pins.
 
 Clocks and resets
 -----------------
@@ -87,24 +88,24 @@ early clock-to-output delay of an output. Margin is what stays against the budge
 - Output setup: period and mean arrival, less setup uncertainty, the maximum output delay and the late clock-to-output.
 - Output hold: early clock-to-output and the minimum output delay, less mean arrival and hold uncertainty.
 
-Sign-off is the worst slack of the same ports in the sign-off timing. Pin is the greatest pin capacitance of the group, which
-your driver sees on an input. All figures are in ps, from a development layout of the block, and are not yet those of the
-release. ``make port-timing`` prints both tables from the built views and the last sign-off run, whose ``timing`` folder
-``SIGNOFF_TIMING`` names.
+Sign-off is the worst slack of the same ports in the sign-off timing. Pin is the greatest pin capacitance of the group,
+which your driver sees on an input. All figures are in ps, from the views and the sign-off run of r10. ``make port-
+timing`` prints both tables from the built views and the last sign-off run, whose ``timing`` folder ``SIGNOFF_TIMING``
+names.
 
 ================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
 Ports             Check  Pin, fF  Liberty, SS  Margin, SS  Sign-off, SS  Liberty, FF  Margin, FF  Sign-off, FF
 ================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
-Subband inputs    setup  12.6     -1.8         106.5       98.7          -38.1        258.0       255.0
-Subband inputs    hold   12.6     250.3        24.9        21.1          150.4        9.6         4.7
-Reference inputs  setup  18.8     -135.0       169.8       97.2          -81.1        231.1       204.6
-Reference inputs  hold   18.8     253.1        22.1        38.4          148.6        11.5        15.4
-Sample outputs    setup  8.2      519.4        116.8       114.7         283.4        237.7       235.2
-Sample outputs    hold   8.2      431.4        140.1       139.5         241.0        65.0        62.9
-Ring inputs       setup  10.6     584.7        4269.5      4270.3        262.5        4641.9      4643.7
-Ring inputs       hold   10.6     90.3         27.5        29.4          53.9         13.7        9.8
-Ring outputs      setup  11.9     377.0        4728.8      4726.0        189.1        4866.5      4864.9
-Ring outputs      hold   11.9     304.8        171.0       161.6         161.5        77.9        73.7
+Subband inputs    setup  12.7     -70.7        176.3       127.3         -63.3        285.1       263.7
+Subband inputs    hold   12.7     233.0        41.4        44.0          137.7        20.6        16.1
+Reference inputs  setup  16.9     -120.3       155.9       95.0          -76.7        228.5       203.4
+Reference inputs  hold   16.9     236.4        38.0        54.1          142.5        15.8        19.9
+Sample outputs    setup  1.7      490.6        144.7       141.9         260.7        258.6       257.1
+Sample outputs    hold   1.7      432.7        142.3       139.0         237.7        63.4        62.3
+Ring inputs       setup  10.3     558.0        4301.3      4302.4        252.6        4655.4      4657.5
+Ring inputs       hold   10.3     72.1         40.5        55.6          47.2         16.8        21.4
+Ring outputs      setup  11.0     369.5        4731.1      4724.4        185.9        4866.2      4862.7
+Ring outputs      hold   11.0     277.7        149.0       142.3         148.6        68.6        65.3
 ================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
 
 Margin and sign-off slack differ because sign-off drives every input through the BUFx2 cell of the constraints, and counts
@@ -119,12 +120,19 @@ clock tree paths of the timing views, and mean is the arrival that the budgets c
 ========  =========  ============  ========  =========  ============  ========
 Clock     Least, SS  Greatest, SS  Mean, SS  Least, FF  Greatest, FF  Mean, FF
 ========  =========  ============  ========  =========  ============  ========
-clk       268.0      309.9         283.3     159.0      181.3         168.0
-ring_clk  114.7      129.0         125.8     68.9       78.1          75.6
+clk       267.0      308.1         282.4     156.5      178.3         166.3
+ring_clk  113.7      124.9         120.7     68.0       74.9          72.0
 ========  =========  ============  ========  =========  ============  ========
 
 In shift mode every data port has a budget of half the 100 MHz period, and sign-off times them there. The timing views
 don't cover that mode.
+
+Hand-off margins
+----------------
+
+The chip times the four instances flat, and hold inside a block reads a few ps worse there than alone. The block is
+therefore handed off with at least +10 ps of setup at SS and +8 ps of hold at FF in its own sign-off, in both modes. The
+layout of r10 has +12.0 ps of setup at SS and +12.0 ps of hold at FF in func and in shift.
 
 Register ring
 -------------

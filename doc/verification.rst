@@ -270,3 +270,18 @@ Sign-off
 
 The sign-off command runs the testbench on the RTL, coverage and mutants in CI, and on the synthesized and final netlists in
 a full run. Coverage and mutant figures are in the run table.
+In the whole run of r10 (see ``runs/r10_signoff_taps7.rst``) the testbench passed on the RTL and on both netlists,
+coverage reached 99.0% of lines and 97.5% of branches, and the mutant runs caught 28 of 30 over all modules and 17 of 20 in
+control logic.
+
+What is not run
+---------------
+
+- The testbench runs at ``TAPS`` = 3 and 8 on the RTL only, with three of its eight runs, and no layout is built at those
+  sizes.
+- No testbench run uses SDF delays. The netlist runs of the sign-off command take the cells' functional models.
+- Power and IR drop use the SRAMs' typical-only views and the stated macro powers, so both are estimates, and the
+  activity comes from a run without cell delays, which leaves out glitch power.
+- The sign-off DRC deck ran on a sample of 59 of the die's 294 windows, and ASAP7 has no LVS deck: the layout check traced
+  metal and vias to the cells' pins and extracted no devices.
+- The timing views hold the func mode only. Shift mode is timed in sign-off alone.

@@ -108,3 +108,13 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 82,991 placed
      - 27,958 (die)
      - r09_hold_margin.rst
+   * - r10
+     - whole sign-off with register cloning, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 73,238 synthesized, 82,945 placed
+     - 27,958 (die)
+     - r10_signoff_taps7.rst

@@ -43,7 +43,8 @@ First review
        ``TAPS = 6``.
      - Every width is fixed in the specification, mu is a power of two, the delta multipliers may be shared over two loop
        cycles, and ``TAPS`` is set from the measured placed count.
-     - First synthesis and placement cell counts by unit, in ``runs/``
+     - First synthesis and placement cell counts by unit (``runs/`` r01), and the routed counts at ``TAPS`` = 6 and 7
+       that set the size (r07)
    * - DR-5
      - serious
      - A capture that starts two cycles before a strobe puts the first reference at record cycle 2, whose window wraps into

@@ -118,3 +118,13 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - 73,238 synthesized, 82,945 placed
      - 27,958 (die)
      - r10_signoff_taps7.rst
+   * - r11
+     - release 1.0 from a clean checkout, SIGNOFF PASS with --release
+     - +12.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 73,311 synthesized, 82,945 placed
+     - 27,958 (die)
+     - r11_release.rst

@@ -9,9 +9,10 @@ carries four instances on one register ring.
 
 ![Placed cells of coypu_rcb coloured by unit, with the SRAM row along the south edge and the keep-out as the empty square](doc/layout.png)
 
-The sign-off command gives **SIGNOFF PASS** on the routed layout of run r10, in both modes at every corner, with
-`signoff/pending` empty. The figures below come from that run, on commit a16dfa5. The RTL is frozen at commit 9e53ca9 with
-seven taps per subband.
+This is release 1.0 (tag `v1.0`). The sign-off command gives **SIGNOFF PASS** on the routed layout of run r10, in both
+modes at every corner, with `signoff/pending` empty, and a clean checkout of commit 2f539e1 passed `make signoff
+SIGNOFF_FLAGS=--release` (run r11). The figures below come from r10, on commit a16dfa5, and r11 repeats them. The RTL is
+frozen at commit 9e53ca9 with seven taps per subband.
 
 ## Targets and results
 
@@ -35,7 +36,12 @@ seven taps per subband.
 | Size | about 80,000 placed cells | 73,238 synthesized, 82,945 placed | r10 |
 
 Power (104.7 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and power views, so they are
-estimates. The run table and the record of each run are in `runs/`. What the testbench, the own checks and the sign-off
+estimates.
+
+What stays open: five mutants survive the testbench, because no port shows them (listed with their reasons in
+`doc/verification.rst`); paths into the SRAMs, power and IR drop are estimates; the sign-off DRC deck judges a sample of
+the die's windows, and ASAP7 has no LVS deck, so the layout check traces metal to the cells' pins without extracting
+devices. The cloning stage reads timing before the pins are placed, so it clones by load count and seldom by slack. The run table and the record of each run are in `runs/`. What the testbench, the own checks and the sign-off
 command cover, and the mutants that survive with their reasons, are in `doc/verification.rst`.
 
 ## Using the repository

@@ -50,11 +50,13 @@ Main pipeline and update engine
 -------------------------------
 
 The standard cells are placed by the flow's timing-driven global placement, with no fences, so the figure below shows
-where the units settle rather than a plan. The update engine, which reads all eight banks, takes the middle of the die
-over the macro row and around the keep-out. One equalizer lies by the west pins, and the other in the south-east, beside
-the interpolators, the recombiner, the tap store and the east pins. The subband samples that cross the die to it pass
-through the input port registers and the equalizer's own broadcast registers, so the crossing costs no cycle of latency.
-Bank read data is registered at the banks, which costs only lead cycles ahead of the update loop.
+where the units settle in the layout of r10 rather than a plan. The two equalizers fill the west and the north-west, the
+subband 1 equalizer along the west pins and the subband 0 equalizer north of the keep-out. The interpolators and the
+recombiner lie in the north-east by the east pins. The update engine, which reads all eight banks, takes the middle of
+the die over the macro row and around the keep-out. Bank read data is registered at the banks, which costs only lead
+cycles ahead of the update loop. Placement can move a unit between layouts, and an earlier layout (r08) put one
+equalizer in the south-east. The samples and products that cross the die pass through register stages of their own, so
+the placement costs no cycle of latency.
 
 .. figure:: floorplan_units.png
 

@@ -190,7 +190,8 @@ All registers are 16 bits wide and live in the ``clk`` domain. Unlisted bits rea
      - RO, W1C
      - 0
      - [0] ``CAPTURE_BUSY``, [1] ``TRAIN_BUSY``, [2] ``SELECT_BUSY``, [3] ``RECORD_VALID``, [4] ``REALIGNED`` (sticky,
-       write 1 to clear), [5] ``TRAIN_DONE`` (sticky, write 1 to clear)
+       write 1 to clear), [5] ``TRAIN_DONE`` (sticky, write 1 to clear). From release 1.1 also [6] ``OUT_CLIPPED``,
+       [7] ``EQ_CLIPPED``, [8] ``INTERP_CLIPPED``, [9] ``TAP_CLIPPED`` (each sticky, write 1 to clear, see below)
    * - 0x02
      - ``REF_DELAY``
      - RW
@@ -247,6 +248,39 @@ All registers are 16 bits wide and live in the ``clk`` domain. Unlisted bits rea
      - 0
      - Read word bits 15:0, 31:16, 47:32, 63:48, loaded before the response to the read returns
 
+Overrange flags
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds four sticky flags to ``STATUS`` that tell you whether the block reached full scale. In release 1.0
+these bits read as zero. A flag is set by the core, cleared by a write of 1 to its bit, and cleared by a core reset. A
+ring reset leaves it as it is. A full-scale code is 8191 or -8192 for a 14-bit value and 524287 or -524288 for a 20-bit
+tap part. Every result at full scale sets its flag, whether the rounding step clipped it or the exact value lay there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 6
+     - ``OUT_CLIPPED``
+     - an output sample leaves with ``out_valid`` high and any of its four phases at full scale
+   * - 7
+     - ``EQ_CLIPPED``
+     - an equalizer output (I or Q, either subband) is at full scale for a sample whose own subband valid bit was high
+   * - 8
+     - ``INTERP_CLIPPED``
+     - any output of either interpolator (phase 0 I, phase 1 I and Q, phase 2 Q, phase 3 I and Q) is at full scale,
+       whatever the valid bits
+   * - 9
+     - ``TAP_CLIPPED``
+     - an update of a training run writes back a tap whose real or imaginary part is at full scale. The pass ahead of
+       the first update, which only keeps or loads the start taps, does not count
+
+A write to ``STATUS`` clears every sticky bit that it holds at 1 in one clock edge, and leaves the bits written as 0
+alone. When a flag's event and its clearing write fall on the same edge, the flag stays set, so that no event is lost.
+The same holds for ``REALIGNED`` and ``TRAIN_DONE``. The specification gives the edge at which each event sets its flag.
+
 Writes to ``REF_DELAY``, ``MU_SHIFT``, ``TRAIN_CONFIG`` and ``MEM_*`` are always accepted. A training run samples ``MU_SHIFT``
 and ``TRAIN_CONFIG`` when it starts. A change of ``REF_DELAY`` takes effect in the cycle after the write and can realign the parity of ``k``.
 
@@ -276,3 +310,6 @@ The core runs one command at a time, and every meeting of requests on one resour
      - Not affected
    * - Write to ``REF_DELAY`` during capture
      - Accepted; the rest of the record pairs references with the new delay
+   * - A write of 1 to a sticky ``STATUS`` bit on the edge at which its event sets it (release 1.1 flags, ``REALIGNED``,
+       ``TRAIN_DONE``)
+     - The bit stays set. A write of 0 to the bit never changes it

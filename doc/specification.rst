@@ -12,6 +12,9 @@ full design, 74,437 standard cells at ``TAPS = 6`` and 82,873 at ``TAPS = 7``, t
 earlier freeze at ``TAPS = 6`` was reopened for that, and for the step stage described under "Loop and timing". After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
 
+Release 1.0 is that frozen RTL. Release 1.1 adds the overrange flags (see "Overrange flags" below) as a functional ECO on
+the routed 1.0 layout, so its RTL change stands as a patch on the 1.0 sources and not in ``rtl/``.
+
 This document fixes every word width, format and rule that the RTL, the reference model and the testbench share. The
 ports and registers as seen from outside are in :doc:`interface`, and the physical plan is in :doc:`floorplan`.
 
@@ -376,6 +379,49 @@ Update log
    * - ``2 j + 1``
      - 31:0
      - ``step[45:14]``, the upper 32 bits of the step (zero for a zero step)
+
+Overrange flags
+---------------
+
+From release 1.1, four sticky bits of ``STATUS`` record that a result reached full scale (see :doc:`interface` for the
+register). A result at full scale is one that ``sat`` leaves at its most positive or most negative code, 8191 or -8192 for
+the 14-bit results and 524287 or -524288 for a 20-bit tap part. An exact result on that code counts the same as a clipped
+one. Each flag watches the registered results of one unit and is set at a fixed edge, counted as under "Pipeline and
+latency" from the edge ``k`` that loads sample ``k`` into the input port register.
+
+.. list-table:: Events and the edges that set the flags
+   :header-rows: 1
+
+   * - Flag
+     - Event
+     - Set at edge
+   * - ``EQ_CLIPPED``
+     - The equalizer output of sample ``k`` (loaded at edge ``k + 6``), I or Q, is at full scale, and the valid bit of
+       sample ``k`` of the same subband was high
+     - ``k + 8``
+   * - ``INTERP_CLIPPED``
+     - One of the six interpolator outputs that form output ``k + 4`` (loaded at edge ``k + 10``, both subbands) is at full
+       scale. Phase 0 I is the equalizer output of sample ``k``. The valid bits are not looked at
+     - ``k + 12``
+   * - ``OUT_CLIPPED``
+     - Output ``k + 4`` is loaded by the output port register at edge ``k + 18`` with ``out_valid`` high and one of its four
+       phases at full scale
+     - ``k + 19``
+   * - ``TAP_CLIPPED``
+     - The write-back at edge ``w`` of one tap group of an update writes a real or imaginary part at full scale. The
+       pass ahead of the first update, which keeps or loads the start taps, is no update
+     - ``w + 2``
+
+``TRAIN_DONE`` is set at edge ``w + 2`` after the last write-back ``w`` of a run, so ``TAP_CLIPPED`` from that
+write-back and ``TRAIN_DONE`` are set on the same edge. ``REALIGNED`` is set at edge ``e + REF_DELAY + 2`` for a strobe
+loaded into the input port register at edge ``e``.
+
+A write to ``STATUS`` is performed on one edge. It clears each sticky bit (``REALIGNED``, ``TRAIN_DONE`` and the four
+flags) whose data bit is 1, except a bit whose event sets it on that same edge, which stays set. Bits written as 0 keep
+their value. A core reset clears the flags and a ring reset leaves them.
+
+The model gives, for every stimulus and training case, which flags the case sets, so the testbench can check them after
+each case.
 
 Memories
 --------

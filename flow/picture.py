@@ -31,6 +31,7 @@ TOP_LEVEL_CLASS = "Registers and ring node"
 # LEF classes that are not drawn
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP"}
 
+MARK = "#e00000"
 MACRO_FILL = "#e4e4e4"
 OUTLINE = "#202020"
 KEEPOUT = "#c00000"
@@ -192,6 +193,8 @@ def_path = os.environ.get("PICTURE_DEF", "")
 lef_folder = os.environ.get("PICTURE_LEF_DIR", "")
 picture = os.environ.get("PICTURE_FILE", "")
 width = int(os.environ.get("PICTURE_WIDTH", "600"))
+mark_names = os.environ.get("PICTURE_MARK_NAMES", "")
+mark_label = os.environ.get("PICTURE_MARK_LABEL", "Marked cells")
 if not picture:
     fail("PICTURE_FILE is not set")
 if not def_path or not os.path.isfile(def_path):
@@ -206,11 +209,22 @@ design = read_def(def_path)
 die = design["die"]
 units = design["units"]
 
+# Read the names of the cells to mark, one a line
+marked_names = set()
+if mark_names:
+    if not os.path.isfile(mark_names):
+        fail(f"list of cells to mark '{mark_names}' does not exist")
+    with open(mark_names) as names:
+        marked_names = {line.strip() for line in names if line.strip() and not line.startswith("#")}
+    if not marked_names:
+        fail(f"{mark_names} names no cell")
+
 # Sort the components into cells, macros and physical-only cells
 legend = [(label, color) for label, color, _ in UNITS] + [OTHER]
 patterns = [(label, re.compile(pattern)) for label, _, pattern in UNITS]
 cells = {label: [] for label, _ in legend}
 macros = []
+marked = []
 unplaced = []
 skipped = 0
 for component in design["components"]:
@@ -229,6 +243,8 @@ for component in design["components"]:
         skipped += 1
     else:
         cells[unit_of(component["name"], patterns)].append(box)
+    if component["name"].replace("\\", "") in marked_names:
+        marked.append(box)
 if unplaced:
     fail(f"{len(unplaced)} components are not placed, for example {unplaced[0]}")
 drawn = sum(len(boxes) for boxes in cells.values())
@@ -237,6 +253,11 @@ if drawn == 0:
 if not design["blockages"]:
     fail(f"{def_path} has no placement blockage for the keep-out")
 log(f"{drawn} cells drawn, {len(macros)} macros, {skipped} fill, decap and tap cells left out")
+if marked_names and len(marked) != len(marked_names):
+    fail(f"found {len(marked)} of the {len(marked_names)} cells to mark in {def_path}")
+if marked:
+    log(f"  {mark_label:<24} {len(marked):>7} cells ringed")
+    legend.append((mark_label, MARK))
 for label, boxes in cells.items():
     log(f"  {label:<24} {len(boxes):>7} cells")
 
@@ -353,15 +374,17 @@ def add_text(layer, text, x, y, rotate=False, align="center", backing=None, size
 # Stack the layers so that the first added is drawn on top, since the view draws its last layer last
 text_layer = add_layer(OUTLINE, OUTLINE)
 backing_layer = add_layer("#ffffff", "#ffffff")
+mark_layer = add_layer(MARK, MARK, hollow=True, line=2)
 keepout_layer = add_layer(KEEPOUT, KEEPOUT, hollow=True, line=2)
 pin_frame_layer = add_layer(OUTLINE, OUTLINE, hollow=True)
 pin_layer = add_layer(OUTLINE, OUTLINE)
 macro_frame_layer = add_layer(OUTLINE, OUTLINE, hollow=True)
 macro_layer = add_layer(MACRO_FILL, MACRO_FILL)
 die_layer = add_layer(OUTLINE, OUTLINE, hollow=True)
-unit_layers = {}
+unit_layers = {mark_label: mark_layer}
 for label, color in legend:
-    unit_layers[label] = add_layer(color, color)
+    if label not in unit_layers:
+        unit_layers[label] = add_layer(color, color)
 margin_layer = add_layer("#ffffff", "#ffffff", hollow=True)
 
 # Draw the cells by unit
@@ -370,6 +393,12 @@ for label, boxes in cells.items():
     for box in boxes:
         shapes.insert(box)
 top.shapes(die_layer).insert(die)
+
+# Ring each marked cell, at least a few pixels wide, since a single cell is smaller than a pixel
+for box in marked:
+    half = max(px(marker) // 2, box.width() // 2, box.height() // 2)
+    centre = box.center()
+    top.shapes(mark_layer).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 top.shapes(margin_layer).insert(world)
 
 # Outline and label the macros

@@ -3,7 +3,8 @@ Runs
 
 The table lists every flow run that decided something, newest last. Each row names its record in this folder. Slack is
 sign-off's at the slow corner unless marked, overflow is the global router's, DRC counts router violations, and area
-is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
+is the die's. Cell counts are sign-off's figures (``synth_cells`` of the synthesized netlist, ``placed_cells`` of the
+layout) unless the row names another source. Synthesis's own report counts the ten SRAMs too, 10 more. ``signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ is the die's. ``signoff.csv`` holds the figures of the last whole sign-off run, 
      - +12.0
      - 0
      - 0
-     - 73,238 synthesized, 82,945 placed
+     - 73,311 synthesized (sign-off's synth_cells; 73,238 without buffers and ties), 82,945 placed
      - 27,958 (die)
      - r10_signoff_taps7.rst
    * - r11

@@ -17,5 +17,6 @@ ended::
 
 Every figure lies within the record of r10 (``runs/signoff.csv``), and nothing is open in ``signoff/pending``. The run
 took about 60 minutes, 40 of them in the sign-off command at 8 jobs. Not applicable: ``frozen`` (no ECO), ``antenna`` (the
-kit has no antenna rules) and ``levels`` (one level, no hardened block inside). The tag ``v1.0`` marks the commit that adds
-this record and the unit pictures of this layout. After 2f539e1 only documents and pictures changed.
+kit has no antenna rules) and ``levels`` (one level, no hardened block inside). Release 1.0 is commit 9ea4735, which adds
+this record and the unit pictures of this layout. After 2f539e1 only documents and pictures changed. The repository
+carries no tags, so every release is named by its commit.

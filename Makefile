@@ -54,7 +54,6 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 	@mkdir -p $(BUILD)/reports
 	@echo "synth: $(words $(RTL)) RTL files"
 	@$(call run_synthesis,$(DESIGN),$(RTL),$(FLOW_SDC),$@,$(BUILD)/reports,$(BUILD)/synth.log)
-	@grep -h "FLOW-040" $(BUILD)/synth.log || true
 	@cat $(BUILD)/reports/synth_units.txt
 
 # Floorplan: netlist into the flow, die, keep-out, scan flops, macros, taps and grid

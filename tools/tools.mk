@@ -18,12 +18,12 @@ SYNTH_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
-# Run synthesis: $(call run_synthesis,TOP,RTL,SDC,NETLIST,REPORT_DIR,LOG)
+# Run synthesis and print its notes on the clock: $(call run_synthesis,TOP,RTL,SDC,NETLIST,REPORT_DIR,LOG)
 run_synthesis = env SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' SYNTH_STAGES='$(5)/stages' \
   SYNTH_REPORT_DIR='$(5)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_REBUILD='$(SYNTH_REBUILD)' \
   SYNTH_CELL_LIBS='$(strip $(SYNTH_CELL_LIBS))' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
   SYNTH_LEFS='$(strip $(SYNTH_LEFS))' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-  $(GATESYN) tools/synth.tcl > $(6) 2>&1 || { tail -30 $(6); exit 1; }
+  $(GATESYN) tools/synth.tcl > $(6) 2>&1 || { tail -30 $(6); exit 1; }; grep -h "FLOW-040" $(6) || true
 
 # Place and route, through the stock flow. The router's tree builder spends skew on timing unless -max_skew
 # bounds it, and sign-off holds port registers within 5% of the period of the mean arrival.

@@ -281,7 +281,7 @@ A write to ``STATUS`` clears every sticky bit that it holds at 1 in one clock ed
 alone. When a flag's event and its clearing write fall on the same edge, the flag stays set, so that no event is lost.
 The same holds for ``REALIGNED`` and ``TRAIN_DONE``. The specification gives the edge at which each event sets its flag.
 
-Writes to ``REF_DELAY``, ``MU_SHIFT``, ``TRAIN_CONFIG`` and ``MEM_*`` are always accepted. A training run samples ``MU_SHIFT``
+Writes to ``STATUS``, ``REF_DELAY``, ``MU_SHIFT``, ``TRAIN_CONFIG`` and ``MEM_*`` are always accepted. A training run samples ``MU_SHIFT``
 and ``TRAIN_CONFIG`` when it starts. A change of ``REF_DELAY`` takes effect in the cycle after the write and can realign the parity of ``k``.
 
 Shared resources
@@ -313,3 +313,9 @@ The core runs one command at a time, and every meeting of requests on one resour
    * - A write of 1 to a sticky ``STATUS`` bit on the edge at which its event sets it (release 1.1 flags, ``REALIGNED``,
        ``TRAIN_DONE``)
      - The bit stays set. A write of 0 to the bit never changes it
+   * - A read of ``STATUS`` on the edge at which an event sets a sticky bit
+     - The read returns the bit as it was before that edge, and the next read shows it set
+   * - Clipping traffic or training while the core leaves a reset shorter than 24 cycles
+     - Results formed from samples of before the reset can still set ``INTERP_CLIPPED`` (and, after resets shorter than
+       16 cycles, the other data-path flags). Hold ``rst_n`` low for at least 24 ``clk`` cycles, or clear the flags after
+       the reset, where this matters

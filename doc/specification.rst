@@ -400,25 +400,41 @@ latency" from the edge ``k`` that loads sample ``k`` into the input port registe
        sample ``k`` of the same subband was high
      - ``k + 8``
    * - ``INTERP_CLIPPED``
-     - One of the six interpolator outputs that form output ``k + 4`` (loaded at edge ``k + 10``, both subbands) is at full
-       scale. Phase 0 I is the equalizer output of sample ``k``. The valid bits are not looked at
-     - ``k + 12``
+     - One of the six interpolator outputs that form output ``k + 4`` (loaded at edge ``k + 14``, both subbands) is at full
+       scale. Phase 0 I is the equalizer output of sample ``k``, phases 1 to 3 also need samples up to ``k + 4``. The
+       valid bits are not looked at
+     - ``k + 16``
    * - ``OUT_CLIPPED``
      - Output ``k + 4`` is loaded by the output port register at edge ``k + 18`` with ``out_valid`` high and one of its four
        phases at full scale
      - ``k + 19``
    * - ``TAP_CLIPPED``
      - The write-back at edge ``w`` of one tap group of an update writes a real or imaginary part at full scale. The
-       pass ahead of the first update, which keeps or loads the start taps, is no update
+       pass ahead of the first update, which keeps or loads the start taps, is no update. A tap part that stays at full
+       scale is written back by every update, so it sets the flag each time
      - ``w + 2``
 
-``TRAIN_DONE`` is set at edge ``w + 2`` after the last write-back ``w`` of a run, so ``TAP_CLIPPED`` from that
-write-back and ``TRAIN_DONE`` are set on the same edge. ``REALIGNED`` is set at edge ``e + REF_DELAY + 2`` for a strobe
-loaded into the input port register at edge ``e``.
+An update writes its taps back in ``TAPS`` groups on consecutive edges, group ``g`` holding tap ``g`` of both subbands
+(sb0 real, sb0 imaginary, sb1 real, sb1 imaginary), and group ``TAPS - 1`` last. ``TRAIN_DONE`` is set at edge ``w + 2``
+after the write-back ``w`` of the last group of update 127, so ``TAP_CLIPPED`` from that write-back and ``TRAIN_DONE``
+are set on the same edge. ``REALIGNED`` is set at edge ``e + REF_DELAY + 2`` for a strobe loaded into the input port
+register at edge ``e``, while ``REF_DELAY`` keeps one value from edge ``e`` on.
 
-A write to ``STATUS`` is performed on one edge. It clears each sticky bit (``REALIGNED``, ``TRAIN_DONE`` and the four
-flags) whose data bit is 1, except a bit whose event sets it on that same edge, which stays set. Bits written as 0 keep
-their value. A core reset clears the flags and a ring reset leaves them.
+A stored tap of -2048 loads as -524288, which is full scale, while +2047 loads as 524032, which is not. Update 0 writes
+such a loaded tap back even when its step is zero, so a run that starts from a stored -2048 sets ``TAP_CLIPPED``.
+
+The watched registers of the data path have no reset. A core reset of at least 24 cycles flushes every result that
+depends on samples from before the reset out of them while the flags are still held clear, so no flag is set by such a
+result. After a shorter reset ``INTERP_CLIPPED``, which ignores the valid bits, can still be set by the last of them, up
+to edge ``R + 24`` for a reset that begins at edge ``R``, just as the first outputs after a short reset can still hold
+samples from before it. ``EQ_CLIPPED`` and ``OUT_CLIPPED`` watch valid results alone, so they can see such results only
+after a reset shorter than 16 cycles, like the outputs themselves.
+
+A write to ``STATUS`` is always accepted and is performed on one edge. It clears each sticky bit (``REALIGNED``,
+``TRAIN_DONE`` and the four flags) whose data bit is 1, except a bit whose event sets it on that same edge, which stays
+set. Bits written as 0 keep their value. A read of ``STATUS`` is also performed on one edge and returns the value that
+the bits held before it, so a flag set on that edge shows in the next read. A core reset clears the flags and a ring
+reset leaves them.
 
 The model gives, for every stimulus and training case, which flags the case sets, so the testbench can check them after
 each case.

@@ -1,0 +1,167 @@
+# Release 1.1 overrange flags, as an ECO on the routed 1.0 layout
+
+OVERRANGE = build/overrange
+OVERRANGE_SRC = $(OVERRANGE)/src
+OVERRANGE_STAMPS = $(OVERRANGE)/stamps
+OVERRANGE_PATCH ?= eco/overrange.patch
+
+# Sources that the patch may change, the documents, constraints and settings that design.json names, and the
+# configuration and tool files that the copy's own scripts read
+OVERRANGE_COPIED = rtl model tb tests scripts doc constraints flow signoff tools
+OVERRANGE_INPUTS = $(sort design.json $(shell find $(OVERRANGE_COPIED) -type f -not -path '*/__pycache__/*'))
+
+# Read at run time, since the copy exists only once its stage has run
+OVERRANGE_RTL = $(sort $(shell ls $(OVERRANGE_SRC)/rtl/*.sv 2>/dev/null))
+
+.PHONY: overrange-src overrange-synth
+overrange-src: $(OVERRANGE)/design.json
+overrange-synth: $(OVERRANGE)/synth.v
+
+# Patched copy of the sources. The copy keeps its own design.json for its scripts, and sign-off reads a second one
+# whose paths lead into the copy from the project root.
+$(OVERRANGE_STAMPS)/src.hash: FORCE
+	$(STAMP) none $@ $(OVERRANGE_PATCH) eco/design_paths.py $(OVERRANGE_INPUTS)
+
+$(OVERRANGE)/design.json: $(OVERRANGE_STAMPS)/src.hash
+	@test -f $(OVERRANGE_PATCH) || { echo "overrange: $(OVERRANGE_PATCH) is missing"; exit 1; }
+	rm -rf $(OVERRANGE_SRC)
+	@mkdir -p $(OVERRANGE_SRC)
+	cp -r $(OVERRANGE_COPIED) design.json $(OVERRANGE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(OVERRANGE_SRC) < $(OVERRANGE_PATCH)
+	$(PYTHON) eco/design_paths.py --copy $(OVERRANGE_SRC) --out $@
+
+# Synthesis of the patched RTL, with the script and settings of release 1.0
+$(OVERRANGE_STAMPS)/synth.hash: $(OVERRANGE)/design.json FORCE
+	$(STAMP) none $@ $(OVERRANGE_RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
+
+$(OVERRANGE)/synth.v: $(OVERRANGE_STAMPS)/synth.hash
+	@test -n "$(OVERRANGE_RTL)" || { echo "overrange: no RTL in $(OVERRANGE_SRC)/rtl"; exit 1; }
+	@mkdir -p $(OVERRANGE)/reports
+	@echo "overrange: synthesis of $(words $(OVERRANGE_RTL)) RTL files"
+	@$(call run_synthesis,$(DESIGN),$(OVERRANGE_RTL),$(FLOW_SDC),$@,$(OVERRANGE)/reports,$(OVERRANGE)/synth.log)
+	@cat $(OVERRANGE)/reports/synth_units.txt
+
+# ECO on the routed 1.0 layout, one database a step, so that a failed step restarts from the last good one
+OVERRANGE_ECO = $(OVERRANGE)/eco
+OVERRANGE_START = $(RESULTS)/6_final.odb
+OVERRANGE_ORFS_WORK = $(CURDIR)/$(OVERRANGE)/orfs
+OVERRANGE_RESULTS = $(OVERRANGE_ORFS_WORK)/results/asap7/$(DESIGN)/overrange
+OVERRANGE_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(vt)))
+
+# Repair margins of the flow, and a setup margin for the new paths. The ECO repairs setup on global routes to 20 ps,
+# the hand-off's 10 ps at SS in sign-off plus room for what detailed routing changes.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+OVERRANGE_SETUP_MARGIN = 20
+
+# Run one step of the ECO script: $(call eco_run,STEP,INPUT,OUTPUT)
+eco_run = echo "overrange: ECO step $(1)" && env ECO_STEP=$(1) ECO_WORK=$(OVERRANGE_ECO) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+  ECO_NETLIST=$(OVERRANGE)/synth.v ECO_TOP=$(DESIGN) ECO_SDC=$(FLOW_SDC) ECO_RC=flow/rc.tcl \
+  ECO_REPORT=$(OVERRANGE)/reports/eco.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_SETUP_MARGIN=$(OVERRANGE_SETUP_MARGIN) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' FILL_CELLS='$(strip $(OVERRANGE_FILL_CELLS))' \
+  SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
+  $(call run_layout,eco/overrange.tcl,$(OVERRANGE_ECO)/$(1).log) && grep -h "^eco: " $(OVERRANGE_ECO)/$(1).log
+
+.PHONY: overrange-eco
+overrange-eco: $(OVERRANGE_RESULTS)/6_1_fill.odb
+
+$(OVERRANGE_STAMPS)/netlist.hash: $(OVERRANGE)/synth.v FORCE
+	$(STAMP) none $@ $< eco/overrange.tcl
+
+$(OVERRANGE_ECO)/cells.tcl: $(OVERRANGE_STAMPS)/netlist.hash
+	@mkdir -p $(OVERRANGE_ECO)
+	@$(call eco_run,netlist,,)
+
+$(OVERRANGE_STAMPS)/edit.hash: $(OVERRANGE_ECO)/cells.tcl $(BUILD)/final.gds FORCE
+	$(STAMP) none $@ $< $(OVERRANGE_START) eco/overrange.tcl $(FLOW_SDC) flow/rc.tcl "=$(LAYOUT_DONT_USE)"
+
+$(OVERRANGE_ECO)/1_edit.odb: $(OVERRANGE_STAMPS)/edit.hash
+	@$(call eco_run,edit,$(OVERRANGE_START),$@)
+
+$(OVERRANGE_STAMPS)/repair.hash: $(OVERRANGE_ECO)/1_edit.odb FORCE
+	$(STAMP) none $@ $< eco/overrange.tcl flow/config.mk "=$(OVERRANGE_SETUP_MARGIN)"
+
+$(OVERRANGE_ECO)/2_repair.odb: $(OVERRANGE_STAMPS)/repair.hash
+	@$(call eco_run,repair,$(OVERRANGE_ECO)/1_edit.odb,$@)
+
+$(OVERRANGE_STAMPS)/route.hash: $(OVERRANGE_ECO)/2_repair.odb FORCE
+	$(STAMP) none $@ $< eco/overrange.tcl
+
+$(OVERRANGE_ECO)/3_route.odb: $(OVERRANGE_STAMPS)/route.hash
+	@$(call eco_run,route,$(OVERRANGE_ECO)/2_repair.odb,$@)
+
+$(OVERRANGE_STAMPS)/fill.hash: $(OVERRANGE_ECO)/3_route.odb FORCE
+	$(STAMP) none $@ $< eco/overrange.tcl
+
+$(OVERRANGE_RESULTS)/6_1_fill.odb: $(OVERRANGE_STAMPS)/fill.hash
+	@mkdir -p $(OVERRANGE_RESULTS) $(OVERRANGE)/reports
+	@$(call eco_run,fill,$(OVERRANGE_ECO)/3_route.odb,$@)
+	cp $(basename $@).sdc $(OVERRANGE_RESULTS)/6_final.sdc
+
+# Final report, extraction and GDS of the patched layout through the stock flow, as a variant of its own
+OVERRANGE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(OVERRANGE_ORFS_WORK) FLOW_VARIANT=overrange FLOW_NETLIST=$(CURDIR)/$(OVERRANGE)/synth.v $(ORFS_SETTINGS)
+OVERRANGE_OUTPUTS = final.def final.gds 6_final.v 6_final.spef 6_final.odb
+
+.PHONY: overrange-final overrange-gds
+overrange-final overrange-gds: $(addprefix $(OVERRANGE)/,$(OVERRANGE_OUTPUTS))
+
+$(OVERRANGE_STAMPS)/final.hash: $(OVERRANGE_RESULTS)/6_1_fill.odb FORCE
+	$(STAMP) final $@ $< $(OVERRANGE_RESULTS)/6_1_fill.sdc "=$(ORFS_SETTINGS)"
+
+$(OVERRANGE_RESULTS)/6_final.gds: $(OVERRANGE_STAMPS)/final.hash
+	$(OVERRANGE_ORFS) do-6_report do-gds
+
+# Count what the ECO changed against the 1.0 layout, and stop if it moved or resized a cell of the start
+$(OVERRANGE)/final.def: $(OVERRANGE_RESULTS)/6_final.gds eco/layout_changes.py
+	$(PYTHON) eco/layout_changes.py --start $(BUILD)/final.def --final $(OVERRANGE_RESULTS)/6_final.def \
+	  --report $(OVERRANGE)/reports/changes.rpt
+	cp $(OVERRANGE_RESULTS)/6_final.def $@
+
+$(OVERRANGE)/final.gds: $(OVERRANGE_RESULTS)/6_final.gds
+	cp $< $@
+
+$(OVERRANGE)/6_final.%: $(OVERRANGE_RESULTS)/6_final.gds
+	cp $(OVERRANGE_RESULTS)/$(notdir $@) $@
+
+# Own checks of the patched layout: flow results and slack in both modes, scan shift, threshold mix and fanout
+OVERRANGE_CHECKS = $(OVERRANGE)/checks
+OVERRANGE_PENDING ?= signoff/pending
+
+.PHONY: overrange-check-flow overrange-check-scan overrange-check-cells overrange-checks
+overrange-checks: overrange-check-flow overrange-check-scan overrange-check-cells
+
+overrange-check-flow: $(OVERRANGE)/6_final.odb $(OVERRANGE)/6_final.spef
+	@mkdir -p $(OVERRANGE_CHECKS)
+	@for mode in func shift; do \
+	  echo "overrange-check-flow: $$mode"; \
+	  env LAYOUT_DB=$(OVERRANGE)/6_final.odb FLOW_SPEF=$(OVERRANGE)/6_final.spef \
+	    ROUTE_DRC_REPORT=$(OVERRANGE_ECO)/route_drc.rpt CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
+	    $(call run_layout,flow/flow_checks.tcl,$(OVERRANGE_CHECKS)/$$mode.log) || exit 1; \
+	done
+	$(PYTHON) scripts/check_flow.py $(OVERRANGE_CHECKS)/func.log $(OVERRANGE_CHECKS)/shift.log --pending $(OVERRANGE_PENDING)
+
+overrange-check-scan: $(OVERRANGE)/6_final.v
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --work $(OVERRANGE_CHECKS)/scan
+
+overrange-check-cells: $(OVERRANGE)/final.def
+	$(PYTHON) scripts/check_cells.py --def $<
+
+# Equivalence of the patched synthesis, and of the patched layout with its scan chains held off, with the patched RTL
+.PHONY: overrange-equiv
+overrange-equiv: $(OVERRANGE)/synth.v $(OVERRANGE)/6_final.v
+	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(OVERRANGE)/synth.v,$(OVERRANGE)/equiv/synth,\
+	  --stages $(OVERRANGE)/reports/stages))
+	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(OVERRANGE)/6_final.v,$(OVERRANGE)/equiv/final,\
+	  --stages $(OVERRANGE)/reports/stages --scan))
+
+# Layout picture of release 1.1, with the cells that the ECO added ringed
+.PHONY: overrange-pictures
+overrange-pictures: doc/layout_overrange.png
+doc/layout_overrange.png: $(OVERRANGE)/final.def flow/picture.py
+	env PICTURE_DEF=$< PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	  PICTURE_MARK_NAMES=$(OVERRANGE_ECO)/added_cells.txt PICTURE_MARK_LABEL="Added by the 1.1 ECO" \
+	  $(PYTHON_KLAYOUT) flow/picture.py

@@ -138,13 +138,15 @@ function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Continuous integration: function, the testbench across the TAPS range, the full flow through routing and GDS, and every
-# own check of the layout
-ci: function bench-range gds early check-floorplan check-flow check-scan check-cells equiv
+# own check of the layout, then the same for the release 1.1 ECO on that layout
+ci: function bench-range gds early check-floorplan check-flow check-scan check-cells equiv \
+  overrange-function overrange-bench-range overrange-checks
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, of release 1.0 and then of the release 1.1 ECO
 SIGNOFF_FLAGS ?=
-signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv
+signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv overrange-views overrange-checks
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(OVERRANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -235,3 +237,6 @@ clean:
 
 # Own checks of the layout, and the testbench across the TAPS range
 include checks.mk
+
+# Release 1.1 ECO on the routed 1.0 layout, its views, further checks and sign-off
+include eco/eco.mk eco/views.mk eco/checks.mk

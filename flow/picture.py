@@ -215,7 +215,7 @@ if mark_names:
     if not os.path.isfile(mark_names):
         fail(f"list of cells to mark '{mark_names}' does not exist")
     with open(mark_names) as names:
-        marked_names = {line.strip() for line in names if line.strip() and not line.startswith("#")}
+        marked_names = {line.strip().replace("\\", "") for line in names if line.strip() and not line.startswith("#")}
     if not marked_names:
         fail(f"{mark_names} names no cell")
 

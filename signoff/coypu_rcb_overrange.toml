@@ -90,13 +90,17 @@ except = ["u_overrange.*"]
 reason = "The flags are patched into the routed release 1.0 layout, which keeps its pins, ports, cells, clock tree and the grid above M7. The flops of the flags are new sinks of the core clock tree."
 
 # Size of the ECO
+# Size of the ECO, from what the change needs (derived in runs/r13_overrange_eco.rst): 370 cells of logic (the flags
+# unit, the inverters between it and the QN outputs it reads, the status-read splice) and at most one isolation or
+# repair buffer for every second register bit read, so 560 cells; one new net per cell, the 417 existing nets that gain
+# pins and a tenth more that the router moves, so 1,100 nets
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 560
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 1100
 
 # Hand-off views of release 1.1, committed copies against a fresh build
 [[rebuilt]]

@@ -162,3 +162,66 @@ and showed no fault. The row records the case that led to the change.
      - Both rows enter the step's tap tree, which stays at five levels, and the add is left to the step's final adder.
        The loop keeps ``TAPS + 6`` cycles.
      - Every testbench run checks the step bit-exactly through the taps and the log; the run table gives the stage's slack
+
+Review of the overrange flags
+-----------------------------
+
+The overrange flags of release 1.1 (see "Overrange flags" in :doc:`specification`) were reviewed from the requirements,
+the request for the flags and the specification and interface documents, without the RTL, model or testbench. The
+reviewer worked the set edges through the pipeline, resets of either domain alone, short core resets, meetings of a set
+with a clear or a read, invalid samples, the pass ahead of the first update and the loaded taps, and estimated the timing
+of the detection stage. Every row below was fixed in the documents before the testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - serious
+     - The interpolator outputs that form output ``k + 4`` were said to be loaded at edge ``k + 10``, with
+       ``INTERP_CLIPPED`` set at ``k + 12``. Phases 1 and 3 need sample ``k + 4``, which leaves the equalizer at
+       ``k + 10`` and still has four interpolator stages to pass, so a clear written at ``k + 13`` left a flag that the
+       document said it would clear.
+     - The outputs are loaded at edge ``k + 14`` and the flag is set at ``k + 16``, which agrees with the output port
+       register at ``k + 18``.
+     - ``test=overrange_meeting``: the flag and ``REALIGNED`` meet one clearing write at the stated edges
+   * - DR-20
+     - serious
+     - ``INTERP_CLIPPED`` ignores the valid bits and watches registers without a reset. After a 16-cycle core reset,
+       results formed from samples of before the reset still reach the interpolator outputs up to edge ``R + 22``, so the
+       flag could be set after the reset that cleared it, and is unknown in a four-state run.
+     - The specification states that a core reset of at least 24 cycles leaves no such result, and which flags a shorter
+       reset can leave set. The interface tells you to hold the reset for 24 cycles or clear the flags after it. The RTL
+       is unchanged, to keep the ECO small.
+     - ``test=overrange_reset``: core resets of 40, 20 and 8 cycles begun while full-scale interpolator outputs are
+       formed; the netlist runs of sign-off from random starts
+   * - DR-21
+     - minor
+     - "Tap group" was not defined, so the set edge of ``TAP_CLIPPED`` for a given tap was not known.
+     - A group is tap ``g`` of both subbands. An update writes its groups on consecutive edges, the last one last, and
+       ``TAP_CLIPPED`` from the last group of update 127 is set on the edge that sets ``TRAIN_DONE``.
+     - ``test=overrange_meeting``: the flag meets a clearing write together with ``TRAIN_DONE``
+   * - DR-22
+     - minor
+     - The outcome of a ``STATUS`` read on the edge at which a flag is set was not stated, and ``STATUS`` was missing from
+       the writes that are always accepted.
+     - A read returns the bits as they were before its edge. ``STATUS`` writes are always accepted. Both are in the
+       interface's table of meetings.
+     - Every read of ``STATUS`` in every run is held to the flag model edge by edge
+   * - DR-23
+     - minor
+     - A stored tap of -2048 loads as the full-scale -524288, and update 0 writes it back even with a zero step, so a run
+       that changes nothing sets ``TAP_CLIPPED``, which the documents seemed to rule out.
+     - Kept as designed, since the tap that the update writes is at full scale, and stated in the specification.
+     - Model cases. ``test=overrange`` moves a stored -2048 away in update 0, which leaves the flag clear. The zero-step
+       run is not simulated
+   * - DR-24
+     - minor
+     - The set edge of ``REALIGNED`` was not defined while ``REF_DELAY`` changes with a strobe in the delay line.
+     - The edge ``e + REF_DELAY + 2`` holds while ``REF_DELAY`` keeps one value from edge ``e`` on.
+     - ``test=overrange_meeting`` keeps ``REF_DELAY`` at 13 in each trial

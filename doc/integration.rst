@@ -8,7 +8,8 @@ level. The ports are described in :doc:`interface` and the physical plan in :doc
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/coypu_rcb/views/``:
+``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``, and
+``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +21,9 @@ Views
    * - Abstract
      - ``coypu_rcb.lef``
    * - Timing, slow corner (SS, 0.63 V, 100 C)
-     - ``coypu_rcb_ss.lib``
+     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1)
    * - Timing, fast corner (FF)
-     - ``coypu_rcb_ff.lib``
+     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1)
    * - Netlist
      - ``coypu_rcb.v``
    * - Parasitics
@@ -32,7 +33,8 @@ Views
 
 Each timing view is written in a session that has only its own corner loaded, from the func constraints without the input
 driving cells, so that the fast view carries the fast clock-to-output delays and no arc counts a driver. Its second comment
-line gives the mean clock arrival at the registers from each clock pin. The timing views hold the func mode only. The SRAM
+line gives the mean clock arrival at the registers from each clock pin. The timing views of 1.0 hold the func mode only,
+and those of 1.1 have a view of each mode at each corner, so that you can time the scan chains through the block. The SRAM
 models are typical only and are derated by 10% at every corner, so figures that rest on them are estimates.
 
 The constraints in ``constraints/`` find the register nearest the mean clock arrival on the routed tree by procedures of
@@ -41,8 +43,34 @@ chosen with both corners loaded, and propagate the clocks. ``make views`` reads 
 the delivered netlist and parasitics. The view fails on any warning or error while the file is read, such as a name that
 matches nothing, and on any worst slack at SS or FF that differs from that of the source constraints on the layout.
 
-The abstract and both timing views are also kept under version control in ``views/``. ``make views-update`` copies them
-there from the build, and sign-off compares a clean rebuild with them, so run it whenever the layout changes.
+The abstract and the timing views are also kept under version control, those of 1.0 in ``views/`` and those of 1.1 in
+``views/overrange/``. ``make views-update`` and ``make overrange-views-update`` copy them there from the build, and
+sign-off compares a clean rebuild with them, so run them whenever a layout changes.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 is the 1.0 layout with the overrange flags added by an ECO, so what you placed and wired for 1.0 stays valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Pins and abstract
+     - None. The 1.1 LEF equals that of 1.0 line for line but for its first comment line, and the die, pin shapes and
+       pin order are held by sign-off's frozen check
+   * - Registers
+     - ``STATUS`` bits 6 to 9 carry ``OUT_CLIPPED``, ``EQ_CLIPPED``, ``INTERP_CLIPPED`` and ``TAP_CLIPPED``, which read as
+       zero in 1.0 (see :doc:`interface`). Firmware that writes ``STATUS`` with these bits set now clears the flags
+   * - Timing views
+     - A view of the shift mode at each corner is new. The func views keep every pin and arc of 1.0, and their values
+       moved by a few ps, because 21 new flops hang on leaves of the clock tree
+   * - Netlist and layout
+     - 496 standard cells added (83,441 placed in all), none of the 1.0 cells moved or resized, and the eight scan chains
+       now hold 1,649 to 1,662 flops, so the scan patterns of 1.0 do not apply to 1.1
+   * - Power
+     - 104.9 mW on the workload against 104.7 mW (estimates)
 
 Placement
 ---------
@@ -124,15 +152,16 @@ clk       267.0      308.1         282.4     156.5      178.3         166.3
 ring_clk  113.7      124.9         120.7     68.0       74.9          72.0
 ========  =========  ============  ========  =========  ============  ========
 
-In shift mode every data port has a budget of half the 100 MHz period, and sign-off times them there. The timing views
-don't cover that mode.
+In shift mode every data port has a budget of half the 100 MHz period, and sign-off times them there. Only the timing
+views of 1.1 cover that mode.
 
 Hand-off margins
 ----------------
 
 The chip times the four instances flat, and hold inside a block reads a few ps worse there than alone. The block is
 therefore handed off with at least +10 ps of setup at SS and +8 ps of hold at FF in its own sign-off, in both modes. The
-layout of r10 has +12.0 ps of setup at SS and +12.0 ps of hold at FF in func and in shift.
+layout of r10 (1.0) has +12.0 ps of setup at SS and +12.0 ps of hold at FF in func and in shift, and the ECO'd layout of
+release 1.1 has +12.0 ps and +12.2 ps.
 
 Register ring
 -------------

@@ -228,6 +228,86 @@ measurement method and constraints. DR-15 is an interface rule that every run ke
 of the reset faults first log their real errors and then end on the testbench's watchdog, so the last failing line names
 the watchdog.
 
+Overrange flags of release 1.1
+------------------------------
+
+Release 1.1 changes the model, the cases and the testbench with the RTL, in the same patch (``eco/overrange.patch``),
+which make applies to a copy of the checkout in ``build/overrange/src``. The runs below are those of the patched copy.
+
+The model marks, for each index ``k``, an equalizer output of sample ``k`` at full scale with its own subband valid bit
+high, one of the six interpolator outputs of output ``k`` at full scale whatever the valid bits, and output ``k`` leaving
+with ``out_valid`` high and a phase at full scale. For training it marks each update whose write-back holds a tap part at
+full scale, so the pass that loads the start taps does not count. ``model/check_model.py`` checks these flags against
+hand-worked outputs at 8190, 8191, -8191 and -8192, exact and clipped, and against unsaturated results of clipping
+traffic, and with ``--corrupt`` it flips one expected flag and fails.
+
+``tests/gen_cases.py`` writes the events of every equalizer table at both parities, and the expected ``TAP_CLIPPED`` of
+each training case. Five new stimuli carry scenes, short groups of samples between quiet stretches, each built to put one
+chosen result at or just below full scale. Of the 1.0 case files only ``train_corner_full.hex`` and
+``train_corner_tiny.hex`` changed, because their runs write taps at full scale.
+
+The testbench computes every event edge from the model's tables and the specification (``EQ_CLIPPED`` at ``k + 8``,
+``INTERP_CLIPPED`` at ``k + 16``, ``OUT_CLIPPED`` at ``k + 19``) and holds every read of ``STATUS``, in every run, to two
+bounds. A flag must read 1 after an event that no clear can have followed, and may read 1 only after an event that no
+clear can have followed. ``TAP_CLIPPED`` is compared with the model after each training case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - Every 1.0 run
+     - ``STATUS`` checked against the flag model on every read, the flags read and cleared after each set switch, and
+       ``TAP_CLIPPED`` compared after each training case
+   * - ``test=overrange``
+     - Each scene between a clear and a read: the equalizer results of both polarities, exact and clipped; results at
+       8190 and -8191 that set nothing; a full-scale output of an invalid sample, which leaves ``EQ_CLIPPED`` clear and
+       sets ``INTERP_CLIPPED``; each subband's own valid bit; each of the twelve interpolator outputs alone; each output
+       phase, exact and clipped, and a full-scale phase with ``out_valid`` low. Six training runs move single tap parts to
+       524286 and -524287 (no flag), to 524287 and -524288, past both ends, and a stored -2048 away in update 0. With all
+       four flags set, 2,500 quiet cycles and writes of 0 and of every other bit leave them set, and a write of 1 clears
+       its own flag alone
+   * - ``test=overrange_reset``
+     - The four flags kept through a ring reset with a clearing write sent during it, and through a ring reset cutting a
+       read, each followed by a read in the first ring cycle after it. Core resets of 40, 20 and 8 cycles that begin while
+       interpolator outputs at full scale are being formed. No flag may read set after the 40-cycle reset, and neither
+       ``EQ_CLIPPED`` nor ``OUT_CLIPPED`` after the 20-cycle one
+   * - ``test=overrange_meeting``
+     - Each flag meets its clearing write on the edge of its event, against a 1.0 sticky bit that is set on the same edge
+
+The meeting test compares each flag with a 1.0 sticky bit that the specification sets on the same edge, and clears both
+with one write. ``REALIGNED`` is the reference for the three data-path flags, with ``REF_DELAY`` at 13 and one strobe
+placed to realign the parity on the edge of the scene's last event. ``TRAIN_DONE`` is the reference for ``TAP_CLIPPED``,
+on runs that hold every tap part at -524288, so the last write-back of update 127 is at full scale. Because ``ring_clk``
+is asynchronous, the testbench may stretch one of its periods to place the write's header at any time. It finds by
+bisection, to an eighth of a ``clk`` period, the header time from which the write leaves the reference bit set, and then
+sweeps the header over nine points a quarter of a ``clk`` period apart around it. Every point must read both bits alike,
+and each sweep must see both outcomes.
+
+All eleven runs take 18.7 s together in Verilator, against 13 s for the eight runs of 1.0, and the workload still prints
+14, 13 and 1,697. On the patched RTL, coverage is 99.0% of lines and 97.5% of branches, and the default mutant draw
+caught 28 of 30 and 17 of 20, with the five 1.0 survivors above. Two further draws (``--seed 2`` and ``--seed 3``) caught
+26 of 30 with 19 of 20, and 29 of 30 with 16 of 20. Four of their mutants fell in ``overrange.sv``, and all were caught.
+``scripts/bench_range.py``, run inside the copy, passes at ``TAPS`` = 3 and 8.
+
+Weaknesses of these tests:
+
+- The meeting test holds each flag to its reference bit. A design in which both the flag and the 1.0 bit lose to a clear
+  on the same edge passes, because the ports cannot tell it from a longer write latency.
+- Events inside the window of a ring access are accepted either way outside the meeting test.
+- ``TAP_CLIPPED`` is checked once per training case, so a flag set by the wrong update of a clipping run passes.
+- Each tap part reaches full scale alone once, at one tap index each, so a fault of one tap group and one part together
+  can pass.
+- After a core reset shorter than 24 cycles ``INTERP_CLIPPED`` is accepted either way up to 25 edges after the reset
+  began, and after one shorter than 16 the other data-path flags too, until 16 valid samples have passed.
+- The first read after each core reset of ``test=overrange_reset`` is answered RESET, which the interface allows, so
+  the check for stale results rests on the read 40 cycles later.
+
+Five planted faults of the flags are listed in ``signoff/coypu_rcb_overrange.toml``, each patched into the copy:
+``EQ_CLIPPED`` never set, ``EQ_CLIPPED`` set from an invalid sample, ``INTERP_CLIPPED`` losing to a clear on the edge of
+its event, ``OUT_CLIPPED`` deaf to its clear, and ``TAP_CLIPPED`` set by the pass ahead of the first update. The 18
+faults of release 1.0 are planted into the same copy there too.
+
 Own checks of the layout
 ------------------------
 
@@ -284,4 +364,8 @@ What is not run
   activity comes from a run without cell delays, which leaves out glitch power.
 - The sign-off DRC deck ran on a sample of 59 of the die's 294 windows, and ASAP7 has no LVS deck: the layout check traced
   metal and vias to the cells' pins and extracted no devices.
-- The timing views hold the func mode only. Shift mode is timed in sign-off alone.
+- The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Release 1.1 has views of
+  both modes.
+- ``make overrange-bench-range`` runs the same three runs as for 1.0 at ``TAPS`` = 3 and 8. All eleven runs of the
+  patched testbench passed once at both sizes (``scripts/bench_range.py --tests`` with every run, 22 of 22), but CI does
+  not repeat that.

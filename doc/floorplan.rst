@@ -62,6 +62,17 @@ the placement costs no cycle of latency.
 
    Placed cells of the routed layout coloured by unit, with the macros, the keep-out and the pin groups outlined.
 
+Release 1.1 keeps this floorplan and every placed cell. Its ECO puts each new cell in a free site near the registers that
+it reads, so the flag logic settles beside the interpolators and the recombiner in the north-east, along the tap ring of
+the update engine in the middle, and by the register file north of the pin gap. Its 21 flops take their clocks from the
+nearest free leaves of the core tree. On the routed layouts, where the floorplan check reports the utilization of the
+free rows without judging it, it rises from 65.5% in 1.0 to 65.8% in 1.1 (62.7% for 1.0 as placed, before the tree and
+hold repair).
+
+.. figure:: layout_overrange.png
+
+   Placed cells of the release 1.1 layout, with the 496 cells that the ECO added ringed.
+
 Keep-out
 --------
 

@@ -15,3 +15,19 @@ coypu_rcb,setup_slack_ns,0.011954
 coypu_rcb,synth_cells,73311
 coypu_rcb,timed_endpoints,67360
 coypu_rcb,wire_length_um,453999
+coypu_rcb_overrange,bench_latency_cycles,14
+coypu_rcb_overrange,bench_train_cycles,1697
+coypu_rcb_overrange,bench_update_cycles,13
+coypu_rcb_overrange,cell_area_um2,12821.3
+coypu_rcb_overrange,core_area_um2,27373.7
+coypu_rcb_overrange,die_area_um2,27958.6
+coypu_rcb_overrange,excepted_endpoints,128
+coypu_rcb_overrange,exceptions,13
+coypu_rcb_overrange,hold_slack_ns,0.01222
+coypu_rcb_overrange,max_delays_ns,0.678
+coypu_rcb_overrange,period_ns,0.678
+coypu_rcb_overrange,power_mw,104.943
+coypu_rcb_overrange,setup_slack_ns,0.011954
+coypu_rcb_overrange,synth_cells,74170
+coypu_rcb_overrange,timed_endpoints,67465
+coypu_rcb_overrange,wire_length_um,460405

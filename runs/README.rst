@@ -129,3 +129,33 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 73,311 synthesized, 82,945 placed
      - 27,958 (die)
      - r11_release.rst
+   * - r12
+     - rebuild of release 1.0 from a clean checkout, DEF bit-identical to r10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 73,311 synthesized, 82,945 placed
+     - 27,958 (die)
+     - r12_release_1_0_rebuild.rst
+   * - r13
+     - release 1.1 ECO on the r10 layout, partial sign-off runs
+     - +12.0
+     - 0
+     - +12.2
+     - 2 tracks in the global routes read back, not rerouted
+     - 0
+     - 74,170 synthesized, 83,441 placed (496 added)
+     - 27,958 (die)
+     - r13_overrange_eco.rst
+   * - r14
+     - whole sign-off of release 1.1, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +12.2
+     - 
+     - 0
+     - 74,170 synthesized, 83,441 placed
+     - 27,958 (die)
+     - r14_overrange_signoff.rst

@@ -7,42 +7,67 @@ output samples a cycle (5.9 GS/s). An update engine trains the equalizer taps by
 one update per reference sample. The block holds about 83,000 placed cells and ten SRAM macros, and the digitizer ASIC
 carries four instances on one register ring.
 
-![Placed cells of coypu_rcb coloured by unit, with the SRAM row along the south edge and the keep-out as the empty square](doc/layout.png)
+![Placed cells of coypu_rcb release 1.1 coloured by unit, with the cells that the ECO added ringed in red, the SRAM row along the south edge and the keep-out as the empty square](doc/layout_overrange.png)
 
-This is release 1.0 (tag `v1.0`). The sign-off command gives **SIGNOFF PASS** on the routed layout of run r10, in both
-modes at every corner, with `signoff/pending` empty, and a clean checkout of commit 2f539e1 passed `make signoff
-SIGNOFF_FLAGS=--release` (run r11). The figures below come from r10, on commit a16dfa5, and r11 repeats them. The RTL is
-frozen at commit 9e53ca9 with seven taps per subband.
+Release 1.1 adds four sticky overrange flags to `STATUS` (`OUT_CLIPPED`, `EQ_CLIPPED`, `INTERP_CLIPPED` and `TAP_CLIPPED`,
+see `doc/interface.rst`), made as a functional ECO on the routed layout of release 1.0. The RTL change stands as a patch
+in `eco/overrange.patch`, which make applies to a copy of the checkout, and `eco/overrange.tcl` places and routes the new
+496 cells into the 1.0 database without moving any of its cells. The figures of release 1.1 below come from the ECO'd
+layout of run r13 and its whole sign-off in r14, on the sources of commit fb91f6b. Release 1.0 is commit 9ea4735,
+signed off in r10 and r11, and `make` still rebuilds it bit for bit (r12).
 
-## Targets and results
+## Targets and results of release 1.1
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +12.0 ps (func SS), +533.6 ps (shift SS) | r10, sign-off |
-| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +12.0 ps (FF, both modes) | r10, sign-off |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r10, testbench |
-| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r10, testbench |
-| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r10, testbench |
-| Static IR drop | 3% per rail | 1.63% VDD, 1.83% VSS (estimate) | r10, sign-off |
-| SLVT cells | at most 32% | 22.3% | r10, own check |
-| Register fanout after placement | at most 24, clones from placed timing | 24, with 144 clones of 63 registers | r10, own check |
-| Utilization of the free rows, placed | 62% | 62.7% | r10, own check |
-| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um) | r10, sign-off |
-| Scan chains | 8, lengths within 10% | 1,648 to 1,649 flops, all shift in simulation | r10, own check |
-| Router violations, DRC, LVS | none | none | r10, sign-off |
-| Coverage, lines and branches | 90% | 99.0%, 97.5% | r10, sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r10, sign-off |
-| Planted faults caught | all | 18 of 18 | r10, sign-off |
-| Size | about 80,000 placed cells | 73,238 synthesized, 82,945 placed | r10 |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +12.0 ps (func SS), +533.6 ps (shift SS) | r14, sign-off |
+| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +12.2 ps (FF, both modes) | r14, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r14, testbench |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r14, testbench |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r14, testbench |
+| Static IR drop | 3% per rail | 1.63% VDD, 1.83% VSS (estimate) | r14, sign-off |
+| SLVT cells | at most 32% | 22.3% | r13, own check |
+| Register fanout after placement | at most 24 | 24 (21 on the registers the flags read) | r13, own check |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.0 | r14, sign-off |
+| Frozen 1.0 layout | pins, pin order, outline, placement, ports, clock tree, M8 and M9 | unchanged but for the 21 new clock sinks | r14, sign-off |
+| Size of the ECO | at most 560 cells and 1,100 rerouted nets | 496 cells, 968 nets | r14, sign-off |
+| Scan chains | 8, lengths within 10% | 1,649 to 1,662 flops, all shift in simulation | r13, own check |
+| Router violations, DRC, LVS | none | none | r14, sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r14, sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r14, sign-off |
+| Planted faults caught | all | 23 of 23 (five of the flags, 18 of 1.0) | r14, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized (sign-off's count; 74,180 in synthesis's report with the SRAMs), 83,441 placed | r14, sign-off |
 
-Power (104.7 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and power views, so they are
+Power (104.9 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and power views, so they are
 estimates.
 
-What stays open: five mutants survive the testbench, because no port shows them (listed with their reasons in
-`doc/verification.rst`); paths into the SRAMs, power and IR drop are estimates; the sign-off DRC deck judges a sample of
+## What is closed and open
+
+Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in the whole run of r10 and in the release run of r11 from a clean
+checkout, with nothing pending. It stays open on these points, which change the base layout and are left for a later
+release: the cloning stage reads timing before the pins are placed, so it clones by load count and seldom by slack, and on
+the worst func setup paths the capture clock arrives about 42 ps early inside one equalizer tap
+(`u_equalizer_0.g_tap[3]`, r10 and r14).
+
+Release 1.1 gave **SIGNOFF PASS** in the whole run of `signoff/coypu_rcb_overrange.toml` (r14, 31 checks, nothing
+pending), with the 1.0 layout frozen as its start. A clean clone then passed the test command, which rebuilds both
+releases from nothing, and gave both DEFs bit for bit again. Release 1.1 is therefore signed off, but not yet released:
+the release bars (`signoff run signoff/coypu_rcb_overrange.toml --release`) and `make signoff` from a clean checkout,
+which runs the two whole sign-offs one after the other, have not completed for it. Their parts ran apart: the flow and
+the ECO in the clean clone, the whole sign-off of 1.0 with `--release` in r11 on the same DEF, and that of 1.1 without it
+in r14. The worst func setup path of 1.1 is still the 1.0 path in `u_equalizer_0.g_tap[3]`, since the ECO left every
+existing cell in place.
+
+For both releases, five mutants survive the testbench because no port shows them (listed with their reasons in
+`doc/verification.rst`), paths into the SRAMs, power and IR drop are estimates, the sign-off DRC deck judges a sample of
 the die's windows, and ASAP7 has no LVS deck, so the layout check traces metal to the cells' pins without extracting
-devices. The cloning stage reads timing before the pins are placed, so it clones by load count and seldom by slack. The run table and the record of each run are in `runs/`. What the testbench, the own checks and the sign-off
-command cover, and the mutants that survive with their reasons, are in `doc/verification.rst`.
+devices. The run table and the record of each run are in `runs/`, and what the testbench, the own checks and the sign-off
+command cover is in `doc/verification.rst`.
+
+Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
+`logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
+cells. For release 1.0 (r10 and r11) these are 73,311, 73,238 and 82,945, and synthesis's own report gives 73,321 with
+the ten SRAMs.
 
 ## Using the repository
 
@@ -52,11 +77,15 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, generated cases, four-state run, sign-off of the RTL and testbench with coverage and mutants, testbench runs at `TAPS` = 3 and 8, the full flow to GDS, the early sign-off, and every own check of the layout |
+| `make ci` | The test command: model check, generated cases, four-state run, sign-off of the RTL and testbench with coverage and mutants, testbench runs at `TAPS` = 3 and 8, the full flow to GDS, the early sign-off, and every own check of the layout, then the same for release 1.1: the patched copy's function sign-off and `TAPS` range, the ECO through routing and GDS, and its own checks |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
-| `make signoff` | The whole sign-off from a clean checkout, with the views and the own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off of release 1.0 and then of release 1.1 from a clean checkout, with the views and the own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make overrange-gds` | Release 1.1: the patched copy in `build/overrange/src`, its synthesis, the ECO on the routed 1.0 database and the final GDS in `build/overrange/` |
+| `make overrange-views` | Release 1.1 hand-off views: GDS, LEF, netlist, SPEF, SDC of each mode and Liberty of each mode at SS and FF (`overrange-views-update` copies the LEF and Liberty into `views/overrange/`) |
+| `make overrange-checks` | Own checks of the ECO'd layout: flow results, scan shift, cell mix and fanout, floorplan, equivalence with the patched RTL, four-state run, and the rebuilt 1.0 DEF against r10's (`check-release-def`) |
+| `make overrange-pictures` | The picture of the 1.1 layout with the ECO's cells ringed |
 | `make clone-list` | Writes the registers that the layout cloned into `signoff/coypu_rcb.clones.toml` |
 | `make pictures` | The layout pictures by unit in `doc/` |
 | `make port-timing` | The timing views' port arcs against the last sign-off run, for `doc/integration.rst` |
@@ -71,11 +100,12 @@ Each flow stage restarts only when the content of what it reads has changed. `bu
 | `doc/` | Specification, interface, floorplan and clocking, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models in `rtl/models/` |
 | `model/` | Bit-exact reference model in Python and its self-check |
-| `tb/`, `tests/` | Top-level testbench, its case generator, the generated cases and the planted faults |
+| `tb/`, `tests/` | Top-level testbench, its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
 | `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts |
 | `scripts/` | Own checks (floorplan, flow results, scan shift, cell mix and fanout, four-state run, TAPS range) and report helpers |
-| `views/` | Committed abstract and timing views, generated by `make views` |
-| `signoff/` | Sign-off configuration, locked limits, the list of cloned registers and the pending list |
+| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, and of 1.1 in `views/overrange/` |
+| `eco/` | Release 1.1: the patch on the 1.0 sources, the ECO script and its make stages, views and checks |
+| `signoff/` | Sign-off configurations of 1.0 and of the 1.1 ECO, locked limits, the list of cloned registers and the pending list |
 | `tools/` | Everything that names a tool of the flow |
 | `runs/` | Run table and a record of each run that decided something |

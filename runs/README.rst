@@ -159,3 +159,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 83,441 placed
      - 27,958 (die)
      - r14_overrange_signoff.rst
+   * - r15
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 0d20973, SIGNOFF PASS on both
+       configurations
+     - +12.0
+     - 0
+     - +12.2
+     - 
+     - 0
+     - 74,170 synthesized, 83,441 placed (1.0: 73,311 and 82,945)
+     - 27,958 (die)
+     - r15_release_1_1.rst

@@ -12,31 +12,33 @@ carries four instances on one register ring.
 Release 1.1 adds four sticky overrange flags to `STATUS` (`OUT_CLIPPED`, `EQ_CLIPPED`, `INTERP_CLIPPED` and `TAP_CLIPPED`,
 see `doc/interface.rst`), made as a functional ECO on the routed layout of release 1.0. The RTL change stands as a patch
 in `eco/overrange.patch`, which make applies to a copy of the checkout, and `eco/overrange.tcl` places and routes the new
-496 cells into the 1.0 database without moving any of its cells. The figures of release 1.1 below come from the ECO'd
-layout of run r13 and its whole sign-off in r14, on the sources of commit fb91f6b. Release 1.0 is commit 9ea4735,
-signed off in r10 and r11, and `make` still rebuilds it bit for bit (r12).
+496 cells into the 1.0 database without moving any of its cells. Release 1.1 is commit 0d20973: from a clean checkout
+of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt both releases and gave SIGNOFF PASS on both configurations with the
+release bars (run r15), and the figures below come from that run. Release 1.0 is commit 9ea4735, signed off in r10 and
+r11, and `make` still rebuilds it bit for bit (r12, r15).
 
-## Targets and results of release 1.1
+## Targets and results of release 1.1 (commit 0d20973, run r15)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +12.0 ps (func SS), +533.6 ps (shift SS) | r14, sign-off |
-| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +12.2 ps (FF, both modes) | r14, sign-off |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r14, testbench |
-| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r14, testbench |
-| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r14, testbench |
-| Static IR drop | 3% per rail | 1.63% VDD, 1.83% VSS (estimate) | r14, sign-off |
-| SLVT cells | at most 32% | 22.3% | r13, own check |
-| Register fanout after placement | at most 24 | 24 (21 on the registers the flags read) | r13, own check |
-| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.0 | r14, sign-off |
-| Frozen 1.0 layout | pins, pin order, outline, placement, ports, clock tree, M8 and M9 | unchanged but for the 21 new clock sinks | r14, sign-off |
-| Size of the ECO | at most 560 cells and 1,100 rerouted nets | 496 cells, 968 nets | r14, sign-off |
-| Scan chains | 8, lengths within 10% | 1,649 to 1,662 flops, all shift in simulation | r13, own check |
-| Router violations, DRC, LVS | none | none | r14, sign-off |
-| Coverage, lines and branches | 90% | 99.0%, 97.5% | r14, sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r14, sign-off |
-| Planted faults caught | all | 23 of 23 (five of the flags, 18 of 1.0) | r14, sign-off |
-| Size | about 80,000 placed cells | 74,170 synthesized (sign-off's count; 74,180 in synthesis's report with the SRAMs), 83,441 placed | r14, sign-off |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +12.0 ps (func SS), +533.6 ps (shift SS) | r15, sign-off |
+| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +12.2 ps (FF, both modes), +28.4 ps (SS) | r15, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r15, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r15, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r15, testbench in sign-off |
+| Static IR drop | 3% per rail | 1.63% VDD, 1.83% VSS (estimate) | r15, sign-off |
+| SLVT cells | at most 32% | 22.3% | r15, own check |
+| Register fanout after placement | at most 24 | 24 (r15; 21 on the registers the flags read, r13) | r15 and r13, own check |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.0 | r15, sign-off |
+| Frozen 1.0 layout | pins, pin order, outline, placement, ports, clock tree, M8 and M9 | unchanged but for the 21 new clock sinks | r15, sign-off |
+| Size of the ECO | at most 560 cells and 1,100 rerouted nets | 496 cells, 968 nets | r15, sign-off |
+| Scan chains | 8, lengths within 10% | 1,649 to 1,662 flops, all shift in simulation | r15, own check |
+| Router violations, DRC, LVS | none | none | r15, sign-off |
+| Release bars (`--release`) | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks (1.0: 31) | r15, sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r15, sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r15, sign-off |
+| Planted faults caught | all | 23 of 23 (five of the flags, 18 of 1.0) | r15, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized (sign-off's count; 74,180 in synthesis's report with the SRAMs), 83,441 placed | r15, sign-off |
 
 Power (104.9 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and power views, so they are
 estimates.
@@ -44,19 +46,20 @@ estimates.
 ## What is closed and open
 
 Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in the whole run of r10 and in the release run of r11 from a clean
-checkout, with nothing pending. It stays open on these points, which change the base layout and are left for a later
+checkout, with nothing pending, and again with the release bars in r15, where `make signoff` rebuilt it from the sources
+of 1.1. It stays open on these points, which change the base layout and are left for a later
 release: the cloning stage reads timing before the pins are placed, so it clones by load count and seldom by slack, and on
 the worst func setup paths the capture clock arrives about 42 ps early inside one equalizer tap
-(`u_equalizer_0.g_tap[3]`, r10 and r14).
+(`u_equalizer_0.g_tap[3]`, r10 and r15).
 
-Release 1.1 gave **SIGNOFF PASS** in the whole run of `signoff/coypu_rcb_overrange.toml` (r14, 31 checks, nothing
-pending), with the 1.0 layout frozen as its start. A clean clone then passed the test command, which rebuilds both
-releases from nothing, and gave both DEFs bit for bit again. Release 1.1 is therefore signed off, but not yet released:
-the release bars (`signoff run signoff/coypu_rcb_overrange.toml --release`) and `make signoff` from a clean checkout,
-which runs the two whole sign-offs one after the other, have not completed for it. Their parts ran apart: the flow and
-the ECO in the clean clone, the whole sign-off of 1.0 with `--release` in r11 on the same DEF, and that of 1.1 without it
-in r14. The worst func setup path of 1.1 is still the 1.0 path in `u_equalizer_0.g_tap[3]`, since the ECO left every
-existing cell in place.
+Release 1.1 (commit 0d20973) is released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of r15 ended with
+"SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS coypu_rcb_overrange: 32
+passed; not applicable: antenna, levels", with nothing pending, the committed views of both releases equal to the
+rebuilt ones, and both routed DEFs bit for bit those of r10 and r13. Its [frozen] figures against the 1.0 layout are 496
+cells added, none removed, resized or moved, and 968 nets rerouted. The worst func setup path of 1.1 is still the 1.0
+path in `u_equalizer_0.g_tap[3]`, since the ECO left every existing cell in place, so the two open points of 1.0 hold
+for 1.1 as well. The before-and-after table against r10 and the worst paths of each mode and corner are in
+`runs/r15_release_1_1.rst`.
 
 For both releases, five mutants survive the testbench because no port shows them (listed with their reasons in
 `doc/verification.rst`), paths into the SRAMs, power and IR drop are estimates, the sign-off DRC deck judges a sample of

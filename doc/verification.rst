@@ -353,6 +353,9 @@ a full run. Coverage and mutant figures are in the run table.
 In the whole run of r10 (see ``runs/r10_signoff_taps7.rst``) the testbench passed on the RTL and on both netlists,
 coverage reached 99.0% of lines and 97.5% of branches, and the mutant runs caught 28 of 30 over all modules and 17 of 20 in
 control logic.
+In the release run of 1.1 (``runs/r15_release_1_1.rst``), from a clean checkout, the sign-off of 1.0 and that of the
+patched copy each passed the testbench on the RTL and both netlists, coverage (99.0% and 97.5% on both) and mutants (28 of
+30 and 18 of 20 on both), and caught every planted fault (18 of 18 and 23 of 23).
 
 What is not run
 ---------------

@@ -114,7 +114,7 @@ check-flow: $(BUILD)/final.gds $(BUILD)/final.def
 	    SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
 	    $(call run_layout,flow/flow_checks.tcl,$(FLOW_CHECKS)/$$mode.log) || exit 1; \
 	done
-	$(PYTHON) scripts/check_flow.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log --pending signoff/pending
+	$(PYTHON) scripts/check_flow.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log --pending tb/pending
 	$(PYTHON) scripts/clone_list.py $(REPORTS)/3_clone.rpt $(CLONE_LIST) --check
 
 # Registers cloned by the layout, which the sign-off RTL check must know

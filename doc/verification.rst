@@ -326,7 +326,7 @@ These scripts cover what the sign-off command does not measure. Each was run onc
      - a buffer moved into the keep-out, a bank turned to R0, a truncated DEF
    * - ``make check-flow``
      - No macro, placement or supply fault, no unrouted net, no router violation, and no negative slack in either mode
-       at the slow and fast corners on the flow's parasitics, unless ``signoff/pending`` lists it
+       at the slow and fast corners on the flow's parasitics, unless ``tb/pending`` lists it
      - a log cut before its end, a planted router violation
    * - ``make check-scan``
      - Traces the eight chains through the routed netlist and shifts a pattern through each in simulation, with both

@@ -128,7 +128,7 @@ $(OVERRANGE)/6_final.%: $(OVERRANGE_RESULTS)/6_final.gds
 
 # Own checks of the patched layout: flow results and slack in both modes, scan shift, threshold mix and fanout
 OVERRANGE_CHECKS = $(OVERRANGE)/checks
-OVERRANGE_PENDING ?= signoff/pending
+OVERRANGE_PENDING ?= tb/pending
 
 .PHONY: overrange-check-flow overrange-check-scan overrange-check-cells overrange-checks
 overrange-checks: overrange-check-flow overrange-check-scan overrange-check-cells

@@ -48,7 +48,7 @@ def read_log(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     # Collect figures from every mode's run

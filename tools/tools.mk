@@ -30,7 +30,8 @@ run_synthesis = env SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_NET
 LAYPNR ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
-ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) CTS_ARGS='-max_skew 20 -buf_list {$(CTS_BUFFERS)}'
+ORFS_ROUTER_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+ORFS_TOOL_VARS = $(ORFS_ROUTER_VARS) CTS_ARGS='-max_skew 20 -buf_list {$(CTS_BUFFERS)}'
 
 # Run a layout script on its own: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }

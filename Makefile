@@ -40,7 +40,7 @@ $(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
 	$(STAMP) floorplan $@ $< "=$(ORFS_SETTINGS)" $(FLOW_SDC) flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
 	  flow/macros.tcl flow/pdn.tcl
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(STAMP) place $@ $< "=$(ORFS_SETTINGS)" flow/scan_stitch.tcl flow/clone.tcl flow/pins.tcl
+	$(STAMP) place $@ $< "=$(ORFS_SETTINGS)" flow/scan_stitch.tcl flow/scan_chains.tcl flow/clone.tcl flow/pins.tcl
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(STAMP) cts $@ $< "=$(ORFS_SETTINGS)" flow/cts.tcl flow/post_cts.tcl
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
@@ -240,3 +240,4 @@ include checks.mk
 
 # Release 1.1 ECO on the routed 1.0 layout, its views, further checks and sign-off
 include eco/eco.mk eco/views.mk eco/checks.mk
+include lowpower/flow.mk lowpower/views.mk lowpower/checks.mk

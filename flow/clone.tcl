@@ -190,6 +190,20 @@ if {$worst_slack eq ""} {
 }
 puts "clone: worst register slack [format %.1f $worst_slack] ps"
 
+# Set the timing rule. CLONE_SLACK_LIMIT in the environment, in ps, replaces the window around the worst slack with
+# a fixed limit, for timing read after the pins are placed, where the worst slack of a port path says little about
+# the registers inside.
+set timing_limit [expr {$worst_slack + $timing_window}]
+set timing_rule "within [format %.0f $timing_window] ps of the worst slack"
+set report_rule "within [format %.0f $timing_window] ps of the\
+  worst register slack ([format %.1f $worst_slack] ps)"
+if {[info exists ::env(CLONE_SLACK_LIMIT)]} {
+  set timing_limit $::env(CLONE_SLACK_LIMIT)
+  set timing_rule "below [format %.0f $timing_limit] ps"
+  set report_rule "below [format %.0f $timing_limit] ps (worst register\
+  slack [format %.1f $worst_slack] ps)"
+}
+
 # Clone in passes, since a clone adds a load to the net of its D input, which another register may drive
 set records {}
 set failures {}
@@ -198,7 +212,7 @@ set clone_count 0
 set clone_budget [expr {int($clone_share * [dict size $trial_before])}]
 for {set pass 1} {$pass <= $pass_limit} {incr pass} {
 
-  # Choose registers above the load limit, and in the first pass registers of high fanout near the worst slack
+  # Choose registers above the load limit, and in the first pass registers of high fanout by the timing rule
   set chosen {}
   foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
@@ -211,15 +225,14 @@ for {set pass 1} {$pass <= $pass_limit} {incr pass} {
     if {[dict exists $buffer_trees $name]} continue
     if {$loads > $copy_loads} {
       lappend chosen [list $name $inst limit]
-    } elseif {$pass == 1 && $loads > $timing_fanout && $slack ne "" && $slack <= $worst_slack + $timing_window} {
+    } elseif {$pass == 1 && $loads > $timing_fanout && $slack ne "" && $slack <= $timing_limit} {
       lappend chosen [list $name $inst timing]
     }
   }
   if {![llength $chosen]} break
   set chosen [lsort -index 0 $chosen]
   puts "clone: pass $pass, [llength [lsearch -all -index 2 $chosen limit]] registers above the load limit,\
-    [llength [lsearch -all -index 2 $chosen timing]] of more than $timing_fanout loads within\
-    [format %.0f $timing_window] ps of the worst slack"
+    [llength [lsearch -all -index 2 $chosen timing]] of more than $timing_fanout loads $timing_rule"
 
   # Plan the copies of each register
   set plans {}
@@ -378,11 +391,10 @@ proc plain {name} {
 
 set report_path [file join $::env(REPORTS_DIR) 3_clone.rpt]
 set report [open $report_path w]
-puts $report "Register cloning after the first global placement"
+puts $report "Register cloning from placed timing"
 puts $report ""
 puts $report "A register is cloned when its output drives more than $copy_loads loads, which the scan chain raises to\
-  $load_limit, or more than $timing_fanout loads with an output slack within [format %.0f $timing_window] ps of the\
-  worst register slack ([format %.1f $worst_slack] ps)."
+  $load_limit, or more than $timing_fanout loads with an output slack $report_rule."
 puts $report "Slack is setup slack in ps at the register output, from placed parasitics with the nets buffered as the\
   resizer will."
 puts $report ""

@@ -5,8 +5,8 @@
 
 STAGES are the flow's stage names (floorplan, place, cts, grt, route, final), joined by commas, or none for a
 step that reads no flow settings. The stamp is rewritten only when the sum over the files and the stages' settings
-in flow/config.mk changes. An argument that begins with = is taken as text, such as settings given on make's
-command line.
+in flow/config.mk, or in the settings file that STAMP_CONFIG names, changes. An argument that begins with = is
+taken as text, such as settings given on make's command line.
 """
 
 import hashlib
@@ -17,12 +17,12 @@ import sys
 import yaml
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
-CONFIG = os.path.join(FLOW_DIR, "config.mk")
+CONFIG = os.environ.get("STAMP_CONFIG") or os.path.join(FLOW_DIR, "config.mk")
 SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?|:|\+)?=\s*(.*?)\s*$")
 
 
 def stage_settings(stages):
-    """Lines of config.mk whose variable the flow reads in one of the stages, or in all of them."""
+    """Lines of the settings file whose variable the flow reads in one of the stages, or in all of them."""
     with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as handle:
         known = yaml.safe_load(handle)
     chosen = []

@@ -101,7 +101,10 @@ proc buffered_registers {block} {
     }
   }
   if {[llength [$block getInsts]] != [dict size $masters]} {
-    error "clone: the trial buffering left [expr {[llength [$block getInsts]] - [dict size $masters]}] cells behind"
+    set left [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : \
+      "[$inst getName] ([[$inst getMaster] getName])"} }]
+    error "clone: the trial buffering left [expr {[llength [$block getInsts]] - [dict size $masters]}] cells behind:\
+      [lrange $left 0 4]"
   }
   estimate_parasitics -placement
   puts "clone: timed [dict size $registers] register outputs, $restored resized cells restored"

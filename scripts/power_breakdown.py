@@ -59,8 +59,9 @@ def read_table(path):
                 powers = [float(field) for field in fields[3:]]
             except ValueError:
                 fail(f"{path}:{number}: a power is not a number")
-            if not all(math.isfinite(power) and power >= 0 for power in powers):
-                fail(f"{path}:{number}: a power is negative or not finite")
+            # Liberty's internal energy may dip below zero on a quiet cell, so only switching and leakage must not
+            if not all(math.isfinite(power) for power in powers) or min(powers[1], powers[2]) < 0:
+                fail(f"{path}:{number}: a power is not finite, or a switching or leakage power is negative")
             if abs(sum(powers[:3]) - powers[3]) > 1e-6 * max(powers[3], 1e-12):
                 fail(f"{path}:{number}: internal, switching and leakage do not add up to the total")
             rows.append({"instance": name, "master": master, "group": group, "power": powers})

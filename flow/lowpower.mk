@@ -23,7 +23,7 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 
 # Floorplan
 # Outline, keep-out, macro row and grid are those of release 1.0 (flow/config.mk derives them), and the signal pins
-# are copied from the released layout, so that every placement step below sees them
+# are fixed where the abstract of release 1.1 has them, so that every placement step below sees them
 export DIE_AREA = 0 0 203.04 137.70
 export CORE_AREA = 0.54 1.08 202.5 136.62
 export FOOTPRINT_TCL = $(DESIGN_DIR)/lowpower/pins.tcl
@@ -41,12 +41,13 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/lowpower/place.tcl
 export CLONE_SLACK_LIMIT = 0
 
 # Clock tree
-# Each multiplier of each equalizer tap gets one clock buffer for its sample copies and products, so that their
-# paths share the tree (flow/lowpower/cts.tcl)
+# Each multiplier of each equalizer tap gets one leaf buffer for its sample copies and products, so that their
+# paths share the whole tree (flow/lowpower/cts.tcl)
 export PRE_CTS_TCL = $(DESIGN_DIR)/lowpower/cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -max_skew 20 -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Clusters of up to 64 sinks within 50 um give fewer and shorter leaf nets than the builder's own choice
+export CTS_ARGS = -max_skew 20 -sink_clustering_size 64 -sink_clustering_max_diameter 50 -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Timing repair, with the margins of release 1.0
 export SLEW_MARGIN = 20

@@ -48,10 +48,50 @@ lowpower-equiv: $(LOWPOWER)/synth.v $(LOWPOWER)/6_final.v
 lowpower-checks: lowpower-early lowpower-check-floorplan lowpower-check-flow lowpower-check-scan lowpower-check-cells \
   lowpower-equiv
 
-# Sign-off of the RTL and testbench under the release 1.2 configuration
-lowpower-function: $(OVERRANGE)/design.json
-	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/lowpower_function -j $(SIGNOFF_CORES)
+# Model, cases and reset runs of the patched copy, and sign-off of its RTL and testbench with coverage and mutants
+lowpower-function: $(OVERRANGE)/design.json overrange-four-state
+	cd $(OVERRANGE_SRC) && $(PYTHON) model/check_model.py
+	cd $(OVERRANGE_SRC) && $(PYTHON) tests/gen_cases.py --check
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lowpower_function \
+	  -j $(SIGNOFF_CORES)
 
 # Whole sign-off of release 1.2, after its views and own checks
 lowpower-signoff: lowpower-views lowpower-checks
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Power by group and kind from the flow's power report, on the routed database with a sign-off run's typical
+# parasitics and workload activity, set beside that run's figures: $(call power_report_run,SIGNOFF_RUN,OUT,DATABASE)
+power_report_run = mkdir -p $(2) && env LAYOUT_DB=$(3) POWER_SPEF=$(1)/parasitics/TT.spef \
+  POWER_SDC=constraints/$(DESIGN)_func.sdc POWER_ACTIVITY=$(1)/activity/activity.tcl POWER_REPORT=$(2)/power.rpt \
+  POWER_LIBS='$(strip $(call corner_libs,TT))' $(call run_layout,flow/power_report.tcl,$(2)/power.log) && \
+  $(PYTHON) scripts/power_breakdown.py $(2)/power.tsv --signoff $(1)/report.json --limits signoff/$(DESIGN).limits.toml
+
+.PHONY: overrange-power lowpower-power
+OVERRANGE_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_overrange
+LOWPOWER_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_lowpower
+overrange-power: $(OVERRANGE)/6_final.odb
+	@$(call power_report_run,$(OVERRANGE_SIGNOFF_RUN),$(OVERRANGE)/power,$<)
+
+lowpower-power: $(LOWPOWER)/6_final.odb
+	@$(call power_report_run,$(LOWPOWER_SIGNOFF_RUN),$(LOWPOWER)/power,$<)
+
+# Clock arrival over the flops of each equalizer tap and over the port registers, at SS on the flow's parasitics:
+# $(call clock_spread_run,DATABASE,SPEF,OUT)
+clock_spread_run = mkdir -p $(dir $(3)) && env LAYOUT_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
+  CLOCK_REPORT=$(3) CLOCK_LIBS='$(strip $(call corner_libs,SS))' $(call run_layout,flow/clock_spread.tcl,$(3).log) && \
+  $(PYTHON) scripts/clock_spread.py $(3)
+
+.PHONY: overrange-clock-spread lowpower-clock-spread overrange-power-levers
+overrange-clock-spread: $(OVERRANGE)/6_final.odb $(OVERRANGE)/6_final.spef
+	@$(call clock_spread_run,$(OVERRANGE)/6_final.odb,$(OVERRANGE)/6_final.spef,$(OVERRANGE)/clocks/spread.txt)
+
+lowpower-clock-spread: $(LOWPOWER)/6_final.odb $(LOWPOWER)/6_final.spef
+	@$(call clock_spread_run,$(LOWPOWER)/6_final.odb,$(LOWPOWER)/6_final.spef,$(LOWPOWER)/clocks/spread.txt)
+
+# What each layout lever could give on release 1.1, from the flow's timing and the power table of overrange-power
+overrange-power-levers: $(OVERRANGE)/6_final.odb $(OVERRANGE)/6_final.spef
+	@mkdir -p $(OVERRANGE)/levers
+	env LAYOUT_DB=$(OVERRANGE)/6_final.odb LEVER_SPEF=$(OVERRANGE)/6_final.spef LEVER_SDC=constraints/$(DESIGN)_func.sdc \
+	  POWER_TABLE=$(OVERRANGE)/power/power.tsv LEVER_REPORT=$(OVERRANGE)/levers/levers.rpt \
+	  LEVER_SLOW_LIBS='$(strip $(call corner_libs,SS))' LEVER_FAST_LIBS='$(strip $(call corner_libs,FF))' \
+	  $(call run_layout,flow/power_levers.tcl,$(OVERRANGE)/levers/levers.log)

@@ -3,7 +3,8 @@
 LOWPOWER = build/lowpower
 LOWPOWER_STAMPS = $(LOWPOWER)/stamps
 LOWPOWER_CONFIG = flow/lowpower.mk
-LOWPOWER_RELEASE_DEF = $(OVERRANGE)/final.def
+# The pins come from the committed abstract of release 1.1, so that this flow needs no build of the earlier releases
+LOWPOWER_RELEASE_LEF = views/overrange/coypu_rcb.lef
 
 # Stock flow with the settings and hooks of release 1.2
 LOWPOWER_WORK = $(CURDIR)/$(LOWPOWER)/orfs
@@ -11,7 +12,7 @@ LOWPOWER_RESULTS = $(LOWPOWER_WORK)/results/asap7/$(DESIGN)/base
 LOWPOWER_LOGS = $(LOWPOWER_WORK)/logs/asap7/$(DESIGN)/base
 LOWPOWER_REPORTS = $(LOWPOWER_WORK)/reports/asap7/$(DESIGN)/base
 LOWPOWER_SETTINGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_ROUTER_VARS)
-LOWPOWER_ORFS = env RELEASE_DEF=$(CURDIR)/$(LOWPOWER_RELEASE_DEF) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LOWPOWER_ORFS = env RELEASE_LEF=$(CURDIR)/$(LOWPOWER_RELEASE_LEF) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LOWPOWER_CONFIG) WORK_HOME=$(LOWPOWER_WORK) FLOW_NETLIST=$(CURDIR)/$(LOWPOWER)/synth.v \
   $(LOWPOWER_SETTINGS)
 LOWPOWER_STAMP = @env STAMP_CONFIG=$(LOWPOWER_CONFIG) $(PYTHON) flow/stamp.py
@@ -27,8 +28,8 @@ lowpower-gds: $(LOWPOWER)/final.gds $(LOWPOWER)/final.def
 # Stage stamps, which change only with the content of what each stage reads
 $(LOWPOWER_STAMPS)/synth.hash: $(OVERRANGE)/design.json FORCE
 	$(LOWPOWER_STAMP) none $@ $(OVERRANGE_RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
-$(LOWPOWER_STAMPS)/floorplan.hash: $(LOWPOWER)/synth.v $(LOWPOWER_RELEASE_DEF) FORCE
-	$(LOWPOWER_STAMP) floorplan $@ $< $(LOWPOWER_RELEASE_DEF) "=$(LOWPOWER_SETTINGS)" $(FLOW_SDC) flow/rc.tcl \
+$(LOWPOWER_STAMPS)/floorplan.hash: $(LOWPOWER)/synth.v FORCE
+	$(LOWPOWER_STAMP) floorplan $@ $< $(LOWPOWER_RELEASE_LEF) "=$(LOWPOWER_SETTINGS)" $(FLOW_SDC) flow/rc.tcl \
 	  flow/lowpower/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 $(LOWPOWER_STAMPS)/place.hash: $(LOWPOWER_RESULTS)/2_floorplan.odb FORCE
 	$(LOWPOWER_STAMP) place $@ $< "=$(LOWPOWER_SETTINGS)" flow/lowpower/place.tcl flow/clone.tcl flow/scan_chains.tcl
@@ -66,19 +67,20 @@ $(LOWPOWER_RESULTS)/5_route.odb: $(LOWPOWER_STAMPS)/route.hash
 
 # Threshold recovery on the routed layout. Cells with setup slack to spare move to a higher threshold in place,
 # which needs no new wires, as long as every path through them keeps the margins below at SS and FF on the routed
-# wires. The setup margin is the hand-off's 10 ps at SS in sign-off, and the hold margin that of the repair.
-LOWPOWER_SETUP_MARGIN = 10
+# wires. The setup margin is the hand-off's 10 ps at SS in sign-off and 3 ps more, since the flow's extraction read
+# 1.3 ps more setup slack than sign-off on the first layout of release 1.2, and the hold margin is that of the repair.
+LOWPOWER_SETUP_MARGIN = 13
 LOWPOWER_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LOWPOWER_CONFIG))
 LOWPOWER_SLEW_CEILING = 200
 lowpower_power = env POWER_INPUT=$(1) POWER_OUTPUT=$(2) POWER_REPORT=$(LOWPOWER)/reports/power_recovery.rpt \
   POWER_SDC=$(FLOW_SDC) POWER_RC=flow/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SETUP_MARGIN=$(LOWPOWER_SETUP_MARGIN) \
-  POWER_HOLD_MARGIN=$(LOWPOWER_HOLD_MARGIN) POWER_SLEW_CEILING=$(LOWPOWER_SLEW_CEILING) \
+  POWER_HOLD_MARGIN=$(LOWPOWER_HOLD_MARGIN) POWER_SLEW_CEILING=$(LOWPOWER_SLEW_CEILING) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
   $(call run_layout,flow/lowpower/power.tcl,$(LOWPOWER)/power.log) && grep -h "^power: " $(LOWPOWER)/power.log
 
 $(LOWPOWER_STAMPS)/power.hash: $(LOWPOWER_RESULTS)/5_route.odb FORCE
-	$(LOWPOWER_STAMP) none $@ $< flow/lowpower/power.tcl flow/rc.tcl $(FLOW_SDC) \
+	$(LOWPOWER_STAMP) none $@ $< flow/lowpower/power.tcl flow/lowpower/recover.tcl flow/rc.tcl $(FLOW_SDC) \
 	  "=$(LOWPOWER_SETUP_MARGIN) $(LOWPOWER_HOLD_MARGIN) $(LOWPOWER_SLEW_CEILING)"
 
 $(LOWPOWER_RESULTS)/6_1_fill.odb: $(LOWPOWER_STAMPS)/power.hash

@@ -68,3 +68,9 @@ lowpower-views-update: $(LOWPOWER_VIEWS)/$(DESIGN).lef $(LOWPOWER_LIBERTY)
 	@mkdir -p $(LOWPOWER_COMMITTED)
 	cp $^ $(LOWPOWER_COMMITTED)/
 	@head -qn 1 $(addprefix $(LOWPOWER_COMMITTED)/,$(notdir $^))
+
+# Layout picture of release 1.2 by unit, for the README
+.PHONY: lowpower-pictures
+lowpower-pictures: doc/layout_lowpower.png
+doc/layout_lowpower.png: $(LOWPOWER)/final.def flow/picture.py
+	$(call picture_run,600)

@@ -137,16 +137,19 @@ SIGNOFF_CORES ?= 8
 function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# Continuous integration: function, the testbench across the TAPS range, the full flow through routing and GDS, and every
-# own check of the layout, then the same for the release 1.1 ECO on that layout
-ci: function bench-range gds early check-floorplan check-flow check-scan check-cells equiv \
-  overrange-function overrange-bench-range overrange-checks
+# Continuous integration, on release 1.2: its function with coverage and mutants, the testbench across the TAPS range,
+# the full flow through routing, recovery and GDS, the early sign-off and every own check of the layout. The rebuilds
+# of releases 1.0 and 1.1 run in make signoff.
+ci: lowpower-function overrange-bench-range lowpower-gds lowpower-checks
 
-# Whole sign-off from a clean checkout, of release 1.0 and then of the release 1.1 ECO
+# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO and release 1.2, each after its views and
+# own checks
 SIGNOFF_FLAGS ?=
-signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv overrange-views overrange-checks
+signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv bench-range overrange-views overrange-checks \
+  lowpower-views lowpower-checks
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(OVERRANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)

@@ -126,7 +126,7 @@ buffer beside the nearest leaf buffer, fed from the same net. Clock gates sit in
 take ``scan_en`` on their test enables.
 
 After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock
-arrival, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps.
+arrival, and setup and hold are repaired at the slow and fast corners with a hold margin of 15 ps.
 
 Scan
 ----

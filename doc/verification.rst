@@ -345,6 +345,39 @@ starts each clone in its own random state, so the cloned registers are listed fo
 which ``make clone-list`` writes from the report and ``make check-flow`` compares with the layout. The cloning stage was
 seen to fail on a load limit of 2, which it cannot meet, and on a clone left with its clock unconnected.
 
+Release 1.2 layout
+------------------
+
+Release 1.2 lays out the patched copy of release 1.1 afresh, so its RTL, testbench, cases and planted faults are those of
+1.1, and ``make lowpower-function`` runs the copy's model and case checks, its reset runs in four states, and the sign-off
+of its RTL and testbench with coverage and mutants under ``signoff/coypu_rcb_lowpower.toml``. The layout gets the own
+checks of the table above through ``make lowpower-checks``: the early sign-off on the placed DEF, the floorplan check of
+the placed and the routed DEF against ``flow/lowpower.mk``, the flow results in both modes, the scan shift through the
+routed netlist, the threshold mix and register loads, the list of cloned registers against the layout
+(``signoff/coypu_rcb_lowpower.clones.toml``), and the equivalence of the synthesized and routed netlists with the patched
+RTL.
+
+Three more scripts serve the power and clock work of the release. Each failed once on a planted bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it gives
+     - Bad input that failed it
+   * - ``make overrange-power``, ``make lowpower-power``
+     - Power of a routed layout by group and kind from the flow's power report, with the typical parasitics and workload
+       activity of a sign-off run, set beside that run's figures. It stops when a pin has no activity
+     - a per-instance table cut short, a table with its header alone, an activity file cut to 200,000 lines
+   * - ``make overrange-clock-spread``, ``make lowpower-clock-spread``
+     - Clock arrival at SS over the flops of each equalizer tap, of each multiplier of a tap and of the port registers,
+       with the leaf buffers and gates they hang on
+     - a missing and an empty report, a report without its last line, a group line that does not parse
+   * - ``flow/lowpower/power.tcl`` (the flow's recovery stage)
+     - Stops the flow when the threshold changes leave setup or hold under their margins, add a slew or capacitance
+       fault, or take the wires off a net
+     - a recovery that also changed drive strengths before routing, which left setup at -2.6 ps
+
 Sign-off
 --------
 

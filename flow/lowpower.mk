@@ -36,9 +36,10 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.70
 # After global placement with the pins, clone registers above 24 loads, or of more than 8 loads whose output slack
-# lies below the limit in ps, then stitch the chains
+# lies below the limit in ps, then stitch the chains. Registers that miss by less than 20 ps on placed timing keep
+# their loads and are left to the repair, since each clone adds a scan flop's clock power.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/lowpower/place.tcl
-export CLONE_SLACK_LIMIT = 0
+export CLONE_SLACK_LIMIT = -20
 
 # Clock tree
 # Each multiplier of each equalizer tap gets one leaf buffer for its sample copies and products, so that their
@@ -49,11 +50,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Clusters of up to 64 sinks within 50 um give fewer and shorter leaf nets than the builder's own choice
 export CTS_ARGS = -max_skew 20 -sink_clustering_size 64 -sink_clustering_max_diameter 50 -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# Timing repair, with the margins of release 1.0
+# Timing repair, with the margins of release 1.0 but for setup. The repair aims 10 ps past setup, so that the
+# threshold recovery after routing starts from the hand-off's margin instead of the few ps that the routed wires
+# leave of a repair to 0 (+9.6 ps on the flow's extraction in r17's t5a).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing

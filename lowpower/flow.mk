@@ -67,10 +67,10 @@ $(LOWPOWER_RESULTS)/5_route.odb: $(LOWPOWER_STAMPS)/route.hash
 
 # Threshold recovery on the routed layout. Cells with setup slack to spare move to a higher threshold in place,
 # which needs no new wires, as long as every path through them keeps the margins below at SS and FF on the routed
-# wires. The setup margin is the hand-off's 10 ps at SS in sign-off and 3 ps more, since the flow's extraction read
-# 1.3 ps more setup slack than sign-off on the first layout of release 1.2, and the hold margin is that of the repair.
+# wires. The margins are the hand-off's, 10 ps of setup at SS and 8 ps of hold at FF in sign-off, with 3 and 2 ps
+# more, since the flow's extraction read 1.3 ps more setup and hold slack than sign-off on the layouts of r17 and r18.
 LOWPOWER_SETUP_MARGIN = 13
-LOWPOWER_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(LOWPOWER_CONFIG))
+LOWPOWER_HOLD_MARGIN = 10
 LOWPOWER_SLEW_CEILING = 200
 lowpower_power = env POWER_INPUT=$(1) POWER_OUTPUT=$(2) POWER_REPORT=$(LOWPOWER)/reports/power_recovery.rpt \
   POWER_SDC=$(FLOW_SDC) POWER_RC=flow/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

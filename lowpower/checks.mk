@@ -14,10 +14,11 @@ $(LOWPOWER)/placed.def: $(LOWPOWER_RESULTS)/3_place.odb flow/write_def.tcl
 lowpower-early: $(LOWPOWER)/placed.def
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --early $< --out build/signoff/lowpower_early
 
-# Floorplan, pins and chains of the placed and of the routed layout, against the settings of release 1.2
+# Floorplan, pins and chains of the placed and of the routed layout, against the outline, routing layers and pin
+# layers of release 1.0, which release 1.2 keeps
 lowpower-check-floorplan: $(LOWPOWER)/placed.def $(LOWPOWER)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/placed.def --config $(LOWPOWER_CONFIG)
-	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/final.def --config $(LOWPOWER_CONFIG) --routed
+	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/placed.def --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/final.def --config flow/config.mk --routed
 
 # Flow results and slack in both modes on the flow's parasitics, and the list of cloned registers
 lowpower-check-flow: $(LOWPOWER)/6_final.odb $(LOWPOWER)/6_final.spef

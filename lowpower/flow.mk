@@ -72,15 +72,18 @@ $(LOWPOWER_RESULTS)/5_route.odb: $(LOWPOWER_STAMPS)/route.hash
 LOWPOWER_SETUP_MARGIN = 13
 LOWPOWER_HOLD_MARGIN = 10
 LOWPOWER_SLEW_CEILING = 200
+# The functional mode binds setup, and the router's timer reads some cells' arcs slower under its case analysis than
+# with scan_en free as in the flow's own constraints, so the recovery times that mode
+LOWPOWER_POWER_SDC = constraints/$(DESIGN)_func.sdc
 lowpower_power = env POWER_INPUT=$(1) POWER_OUTPUT=$(2) POWER_REPORT=$(LOWPOWER)/reports/power_recovery.rpt \
-  POWER_SDC=$(FLOW_SDC) POWER_RC=flow/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  POWER_SDC=$(LOWPOWER_POWER_SDC) POWER_RC=flow/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SETUP_MARGIN=$(LOWPOWER_SETUP_MARGIN) \
   POWER_HOLD_MARGIN=$(LOWPOWER_HOLD_MARGIN) POWER_SLEW_CEILING=$(LOWPOWER_SLEW_CEILING) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
   $(call run_layout,flow/lowpower/power.tcl,$(LOWPOWER)/power.log) && grep -h "^power: " $(LOWPOWER)/power.log
 
 $(LOWPOWER_STAMPS)/power.hash: $(LOWPOWER_RESULTS)/5_route.odb FORCE
-	$(LOWPOWER_STAMP) none $@ $< flow/lowpower/power.tcl flow/lowpower/recover.tcl flow/rc.tcl $(FLOW_SDC) \
+	$(LOWPOWER_STAMP) none $@ $< flow/lowpower/power.tcl flow/lowpower/recover.tcl flow/rc.tcl $(LOWPOWER_POWER_SDC) \
 	  "=$(LOWPOWER_SETUP_MARGIN) $(LOWPOWER_HOLD_MARGIN) $(LOWPOWER_SLEW_CEILING)"
 
 $(LOWPOWER_RESULTS)/6_1_fill.odb: $(LOWPOWER_STAMPS)/power.hash

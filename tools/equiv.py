@@ -81,7 +81,7 @@ def merge_clones(text, libraries):
 
     A clone is a register named after another with a _cloneN suffix. It must hold a cell of the same pins and
     storage as its original, and read on every input but the scan input what the original reads: the same net
-    through buffers and inverter pairs, or the output of another copy of one register. Its loads then move to the
+    through buffers and inverter pairs, a tie of the same value, or the output of another copy of one register. Its loads then move to the
     original's output net and the clone is dropped. Returns the new text and the number of clones merged."""
     statements = text.split(";")
     instances = {}
@@ -107,9 +107,10 @@ def merge_clones(text, libraries):
     if not clones:
         return text, 0
 
-    # Find the driver of each net, and the cells that only repeat or invert their one input
+    # Find the driver of each net, the cells that only repeat or invert their one input, and the tie cells
     drivers = {}
     repeaters = {}
+    ties = {}
     for name, (master, pins, _) in instances.items():
         cell = cells.get(master)
         if not cell:
@@ -123,12 +124,17 @@ def merge_clones(text, libraries):
             function = cell["functions"].get(outputs[0])
             if function in (inputs[0], "!" + inputs[0]):
                 repeaters[master] = (inputs[0], function.startswith("!"))
+        if not inputs and len(outputs) == 1 and cell["functions"].get(outputs[0]) in ("0", "1"):
+            ties[master] = cell["functions"][outputs[0]]
 
     def source(net):
-        """The net that a net repeats through buffers and inverters, and whether it is inverted."""
+        """The net that a net repeats through buffers and inverters, and whether it is inverted. A tie's net is named
+        by its value, since the layout may split one tie into several."""
         inverted = False
         for _ in range(256):
             driver = drivers.get(net)
+            if driver is not None and instances[driver][0] in ties:
+                return f"tie {ties[instances[driver][0]]}", inverted
             if driver is None or instances[driver][0] not in repeaters:
                 break
             pin, inverts = repeaters[instances[driver][0]]

@@ -25,7 +25,7 @@ The incremental global route starts from the routes that it reads back from the 
 gcell edges by 2 tracks in all, and reroutes only the changed nets, so that overflow stays. Detailed routing left no
 violation, and sign-off's routing check passed.
 
-What the ECO changed, from ``eco/layout_changes.py`` and sign-off's ``frozen`` check:
+What the ECO changed, from sign-off's ``frozen`` check, with the kinds of the added cells from the ECO stage's report:
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,6 @@ What the ECO changed, from ``eco/layout_changes.py`` and sign-off's ``frozen`` c
      - 496: 298 of ``u_overrange`` (21 flops), 62 gates outside it, 10 of the splice, 107 isolation and 19 repair buffers
    * - Start cells moved, removed or resized
      - 0
-   * - Fill cells removed and placed again
-     - 617 and 522
    * - Nets rerouted (sign-off's ``nets_rerouted``)
      - 968: 496 new and 472 with new wiring, of which about 37 are neighbours that the router moved
    * - Scan chains

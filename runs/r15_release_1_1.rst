@@ -54,9 +54,6 @@ ports, clock tree, and the layers V7, M8, V8 and M9, each with 0 changes; the cl
      - 968
      - at most 1,100
 
-The project's own count (``eco/layout_changes.py``) agrees: 496 cells added, none removed, moved or resized, and 522
-fill, decap and tap cells added against 617 removed where the new cells went.
-
 Before and after against r10
 ----------------------------
 

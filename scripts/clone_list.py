@@ -10,6 +10,7 @@ equivalence proof. With --check the file is compared with the report instead of 
 """
 
 import argparse
+import re
 import sys
 
 HEADER = """# Registers cloned in the layout, for the sign-off RTL check
@@ -36,6 +37,13 @@ def read_registers(report):
     return names, inside
 
 
+def rtl_name(name):
+    """The RTL's name of a register bit. A two-dimensional array of words reads as a memory, whose rows the RTL check
+    names as words (pair[0] for the bits pair[0][3][10] of the netlist)."""
+    found = re.match(r"^(.*\.\w+\[\d+\])\[\d+\]\[\d+\]$", name)
+    return found.group(1) if found else name
+
+
 def render(names):
     text = HEADER + "[[retimed]]\nregisters = [\n"
     text += "".join(f'  "{name}",\n' for name in names)
@@ -58,7 +66,7 @@ def main():
         sys.exit(f"clone_list: no section of cloned registers in {args.report}")
     if not names:
         sys.exit(f"clone_list: the section of cloned registers in {args.report} is empty")
-    text = render(sorted(names))
+    text = render(sorted({rtl_name(name) for name in names}))
     log(f"{len(names)} cloned registers in {args.report}")
     if args.check:
         with open(args.out) as handle:

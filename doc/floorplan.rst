@@ -73,6 +73,16 @@ hold repair).
 
    Placed cells of the release 1.1 layout, with the 496 cells that the ECO added ringed.
 
+Release 1.2 lays the function of 1.1 out afresh inside the same outline, macro row, keep-out and grid, which its flow
+builds with the scripts of 1.0, and fixes the signal pins where the 1.1 abstract (``views/overrange/coypu_rcb.lef``) has
+them before any placement (``flow/lowpower/pins.tcl``). Placement starts again, so the units settle differently: one
+equalizer in the north-west and the other east of the middle, the interpolators along the north-east and east, and the
+update engine again in the middle around the keep-out.
+
+.. figure:: layout_lowpower.png
+
+   Placed cells of the release 1.2 layout coloured by unit.
+
 Keep-out
 --------
 
@@ -128,6 +138,15 @@ take ``scan_en`` on their test enables.
 After the tree the constraints are read again with the tree built, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired at the slow and fast corners with a hold margin of 15 ps.
 
+In releases 1.0 and 1.1 the tree builder clusters the sinks by place alone. Inside an equalizer tap that splits the
+sample copies and products of one multiplier over leaves of different branches, so that the 5% derates of the unshared
+stages, about 6.5 ps a stage, cost the tap's setup paths up to 35 ps (see ``runs/r17_lowpower_first_layouts.rst``).
+Release 1.2 (``flow/lowpower/cts.tcl``) gives each multiplier of each tap one ``BUFx8`` at the centre of its 36 to 42
+sample and product flops, declared a leaf of the tree, so that the builder drives it as one sink and a sample-to-product
+path shares the whole tree. The other sinks are clustered by up to 64 within 50 um. The core tree has 724 buffers
+against 766 in 1.1 and draws less power, at about 30 ps more latency. ``make lowpower-clock-spread`` gives the spread of clock arrival
+over each tap, each multiplier and the port registers, and ``make overrange-clock-spread`` the same for 1.1.
+
 Scan
 ----
 
@@ -136,3 +155,44 @@ strips from west to east and stitched by location into eight chains of equal len
 down the east half. The ``ring_clk`` flops come first in their chain, followed by a lockup latch, so that no chain ends on
 the other clock. A synchronizer's first stage is always followed in its chain by its own second stage, so no chain ends
 on a first stage.
+
+Release 1.2 clones and stitches after the global placement that sees the pins (``flow/lowpower/place.tcl``), so the
+cloning stage reads timing that the pins bound. A register is cloned above 23 loads, or above 8 loads when its placed
+output slack lies under -20 ps, and each copy stands at the centre of the loads that it takes. The stage's report,
+``3_clone.rpt``, lists each cloned register with its loads and slack before and after. The chains are then stitched and
+every port is buffered again, since the trial buffering of the cloning stage takes out the port buffers, and the buffers
+of the scan ports are kept from the repair.
+
+Power
+-----
+
+Release 1.1 draws 104.9 mW on the workload (r15). The SRAMs take 55.0 mW of it and no layout can change them, so the
+5.35 mW that release 1.2 has to save must come from the 50 mW of standard cells (``runs/r16_power_breakdown_1_1.rst``).
+The levers and what each was expected to give, from r16, against what the layout of r19 gave in sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Expected (mW)
+     - Given (mW)
+   * - A smaller clock tree, with the tap groups as leaves and clustered sinks
+     - about 1
+     - 1.0 (clock network 7.12 against 8.15 mW)
+   * - Thresholds of cells with slack raised on the routed wires, keeping 13 ps of setup and 10 ps of hold in the flow
+     - 0.25 to 0.5
+     - 1.7 on the registers and logic (40.14 against 41.82 mW), with the repair aimed 10 ps past setup
+   * - Smaller drives after the tree
+     - 0.2 to 0.5
+     - 0.2 in a trial, not taken
+   * - Fewer hold buffers
+     - 0.04
+     - not taken
+   * - Clones from placed timing
+     - a cost of about 1.5 uW a clone
+     - 278 clones against 144 in 1.1
+
+Together these give 2.7 mW, and the layout of r19 draws 102.2 mW. The goal of 99.6 mW needs clock gating that the RTL
+does not have: the flops of the update engine's loop stages and of the equalizer taps that rarely change load on every
+clock, and each SRAM's clock runs whether or not the memory is enabled.
+

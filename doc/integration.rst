@@ -9,7 +9,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``, and
-``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``:
+``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``, and ``make
+lowpower-views`` those of release 1.2 into ``build/lowpower/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,9 @@ Views
    * - Abstract
      - ``coypu_rcb.lef``
    * - Timing, slow corner (SS, 0.63 V, 100 C)
-     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1)
+     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1 and 1.2)
    * - Timing, fast corner (FF)
-     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1)
+     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1 and 1.2)
    * - Netlist
      - ``coypu_rcb.v``
    * - Parasitics
@@ -43,9 +44,10 @@ chosen with both corners loaded, and propagate the clocks. ``make views`` reads 
 the delivered netlist and parasitics. The view fails on any warning or error while the file is read, such as a name that
 matches nothing, and on any worst slack at SS or FF that differs from that of the source constraints on the layout.
 
-The abstract and the timing views are also kept under version control, those of 1.0 in ``views/`` and those of 1.1 in
-``views/overrange/``. ``make views-update`` and ``make overrange-views-update`` copy them there from the build, and
-sign-off compares a clean rebuild with them, so run them whenever a layout changes.
+The abstract and the timing views are also kept under version control, those of 1.0 in ``views/``, those of 1.1 in
+``views/overrange/`` and those of 1.2 in ``views/lowpower/``. ``make views-update``, ``make overrange-views-update`` and
+``make lowpower-views-update`` copy them there from the build, and sign-off compares a clean rebuild with them, so run
+them whenever a layout changes.
 
 Changes from release 1.0 to 1.1
 -------------------------------
@@ -72,6 +74,35 @@ Release 1.1 is the 1.0 layout with the overrange flags added by an ECO, so what 
    * - Power
      - 104.9 mW on the workload against 104.7 mW (estimates)
 
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 has the function of 1.1, laid out afresh inside the same outline and pins, so it replaces 1.1 at the top
+level without a change to your floorplan or wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Pins and abstract
+     - None. The 1.2 LEF equals that of 1.1 line for line but for its first comment line, and sign-off's frozen check
+       holds the die, pin shapes, pin order, ports and the M8 and M9 mesh to the routed 1.1 layout
+   * - Registers and function
+     - None. The RTL, testbench and cases are those of 1.1
+   * - Timing views
+     - Same pins and arcs as 1.1, with new values, because the clock tree, placement and sizes are new. The mean clock
+       arrival at the registers is 292.1 ps at SS against 286.7 ps, so read the insertion delay from the views' second
+       comment line and balance your tree to it again
+   * - Netlist and layout
+     - A new netlist and placement, 83,045 standard cells placed against 83,441, with 278 register clones and 14.1%
+       of the cells in SLVT
+   * - Scan
+     - Eight chains of 1,668 to 1,669 flops in a new order, so the scan patterns of 1.1 do not apply to 1.2 and new
+       patterns are needed
+   * - Power
+     - 102.2 mW on the workload against 104.9 mW (estimates), 2.7 mW less for each of the four instances
+
 Placement
 ---------
 
@@ -85,8 +116,9 @@ Power
 
 VDD and VSS are pins on the M9 straps of the block's mesh. Feed every M9 strap from the top-level grid. The static IR-drop
 limit of 3% of the supply is shared between the levels, because their drops add. With ideal supplies on its M9 pins the
-block drops 1.63% on VDD and 1.83% on VSS (r10, an estimate on the SRAMs' stated powers), so the top level's grid may add
-at most 1.37% and 1.17% at the block's pins.
+block drops 1.63% on VDD and 1.83% on VSS in releases 1.0 and 1.1 (r10, an estimate on the SRAMs' stated powers), so
+the top level's grid may add at most 1.37% and 1.17% at the block's pins. Release 1.2 drops 1.45% and 1.83% (r19), which
+leaves the same 1.17% on VSS.
 
 Clocks and resets
 -----------------

@@ -390,6 +390,10 @@ In the release run of 1.1 (``runs/r15_release_1_1.rst``), from a clean checkout,
 patched copy each passed the testbench on the RTL and both netlists, coverage (99.0% and 97.5% on both) and mutants (28 of
 30 and 18 of 20 on both), and caught every planted fault (18 of 18 and 23 of 23).
 
+In the whole run of release 1.2 (``runs/r19_lowpower_signoff.rst``) the testbench passed on the RTL and both netlists,
+with the same coverage (99.0% and 97.5%) and mutant figures (28 of 30 and 18 of 20) as 1.1, and every planted fault (23 of
+23) was caught. Its RTL check passed in a run of its own after the list of cloned registers was corrected.
+
 What is not run
 ---------------
 
@@ -400,8 +404,10 @@ What is not run
   activity comes from a run without cell delays, which leaves out glitch power.
 - The sign-off DRC deck ran on a sample of 59 of the die's 294 windows, and ASAP7 has no LVS deck: the layout check traced
   metal and vias to the cells' pins and extracted no devices.
-- The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Release 1.1 has views of
-  both modes.
+- The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Releases 1.1 and 1.2
+  have views of both modes.
+- CI runs release 1.2 only. The rebuilds of releases 1.0 and 1.1, their own checks and the testbench runs across the
+  ``TAPS`` range on the 1.0 sources run in ``make signoff``.
 - ``make overrange-bench-range`` runs the same three runs as for 1.0 at ``TAPS`` = 3 and 8. All eleven runs of the
   patched testbench passed once at both sizes (``scripts/bench_range.py --tests`` with every run, 22 of 22), but CI does
   not repeat that.

@@ -170,3 +170,44 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 83,441 placed (1.0: 73,311 and 82,945)
      - 27,958 (die)
      - r15_release_1_1.rst
+   * - r16
+     - power of release 1.1 by group and kind on r15's database and activity, and the levers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_power_breakdown_1_1.rst
+   * - r17
+     - release 1.2, first layouts t2, t4 and t5a, partial sign-off (slack, electrical, power)
+     - +8.7, +9.9, +11.2
+     - 0
+     - +12.0, +10.5, +8.7
+     - 88 (t2), 70 (t5a) tracks at global route
+     - 0
+     - 74,170 synthesized
+     - 27,958 (die)
+     - r17_lowpower_first_layouts.rst
+   * - r18
+     - release 1.2, repair past the margin and fewer clones (t5B), partial sign-off
+     - +13.7
+     - 0
+     - +11.8
+     - 78 tracks at global route
+     - 0
+     - 74,170 synthesized
+     - 27,958 (die)
+     - r18_lowpower_third_attempt.rst
+   * - r19
+     - whole sign-off of release 1.2 (layout of r18): all checks pass but the RTL check, which stopped on the clone
+       list's names and passed alone with the list fixed; power goal open
+     - +13.7
+     - 0
+     - +11.8
+     - 78 tracks at global route
+     - 0
+     - 74,170 synthesized, 83,045 placed
+     - 27,958 (die)
+     - r19_lowpower_signoff.rst

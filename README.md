@@ -7,61 +7,63 @@ output samples a cycle (5.9 GS/s). An update engine trains the equalizer taps by
 one update per reference sample. The block holds about 83,000 placed cells and ten SRAM macros, and the digitizer ASIC
 carries four instances on one register ring.
 
-![Placed cells of coypu_rcb release 1.1 coloured by unit, with the cells that the ECO added ringed in red, the SRAM row along the south edge and the keep-out as the empty square](doc/layout_overrange.png)
+![Placed cells of coypu_rcb release 1.2 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_lowpower.png)
 
-Release 1.1 adds four sticky overrange flags to `STATUS` (`OUT_CLIPPED`, `EQ_CLIPPED`, `INTERP_CLIPPED` and `TAP_CLIPPED`,
-see `doc/interface.rst`), made as a functional ECO on the routed layout of release 1.0. The RTL change stands as a patch
-in `eco/overrange.patch`, which make applies to a copy of the checkout, and `eco/overrange.tcl` places and routes the new
-496 cells into the 1.0 database without moving any of its cells. Release 1.1 is commit 0d20973: from a clean checkout
-of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt both releases and gave SIGNOFF PASS on both configurations with the
-release bars (run r15), and the figures below come from that run. Release 1.0 is commit 9ea4735, signed off in r10 and
-r11, and `make` still rebuilds it bit for bit (r12, r15).
+Release 1.2 lays the function of release 1.1 out afresh inside the same outline, pins and supply mesh, so it replaces 1.1
+at the top level without a change. Its flow (`flow/lowpower.mk`, `lowpower/`) fixes the pins from the 1.1 abstract before
+placement, clones registers from placed timing after the pins are placed, gives each multiplier of each equalizer tap one
+leaf of the clock tree, and raises the threshold of every cell that has setup slack to spare on the routed wires. It is
+signed off in r19 but for one goal: its power on the workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1,
+and that item stands open in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
+from a clean checkout has not been made. Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released,
+and `make` still rebuilds both bit for bit.
 
-## Targets and results of release 1.1 (commit 0d20973, run r15)
+## Targets and results of release 1.2 (commit aa78cbc, run r19)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +12.0 ps (func SS), +533.6 ps (shift SS) | r15, sign-off |
-| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +12.2 ps (FF, both modes), +28.4 ps (SS) | r15, sign-off |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r15, testbench in sign-off |
-| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r15, testbench in sign-off |
-| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r15, testbench in sign-off |
-| Static IR drop | 3% per rail | 1.63% VDD, 1.83% VSS (estimate) | r15, sign-off |
-| SLVT cells | at most 32% | 22.3% | r15, own check |
-| Register fanout after placement | at most 24 | 24 (r15; 21 on the registers the flags read, r13) | r15 and r13, own check |
-| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.0 | r15, sign-off |
-| Frozen 1.0 layout | pins, pin order, outline, placement, ports, clock tree, M8 and M9 | unchanged but for the 21 new clock sinks | r15, sign-off |
-| Size of the ECO | at most 560 cells and 1,100 rerouted nets | 496 cells, 968 nets | r15, sign-off |
-| Scan chains | 8, lengths within 10% | 1,649 to 1,662 flops, all shift in simulation | r15, own check |
-| Router violations, DRC, LVS | none | none | r15, sign-off |
-| Release bars (`--release`) | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks (1.0: 31) | r15, sign-off |
-| Coverage, lines and branches | 90% | 99.0%, 97.5% | r15, sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r15, sign-off |
-| Planted faults caught | all | 23 of 23 (five of the flags, 18 of 1.0) | r15, sign-off |
-| Size | about 80,000 placed cells | 74,170 synthesized (sign-off's count; 74,180 in synthesis's report with the SRAMs), 83,441 placed | r15, sign-off |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +13.7 ps (func SS), +570.4 ps (shift SS) | r19, sign-off |
+| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +11.8 ps (FF, both modes), +27.1 ps (SS) | r19, sign-off |
+| Power on the workload | at most 99.6 mW | 102.2 mW (1.1: 104.9 mW), estimate, open in `tb/pending` | r19, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r19, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r19, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r19, testbench in sign-off |
+| Static IR drop | 3% per rail | 1.45% VDD, 1.83% VSS (estimate) | r19, sign-off |
+| SLVT cells | at most 32% | 14.1% | r19, own check |
+| Register fanout after placement | at most 24 | 24 | r19, own check |
+| Clones | from placed timing | 278 clones of 231 registers, 178 of them chosen by placed slack | r19, cloning report |
+| Tap clocks | capture not early inside a tap | each multiplier's flops on one leaf, 1.0 to 3.6 ps apart (1.1: 1.6 to 10.5 ps over 3 to 9 leaves) | r19, own check |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.1 | r19, sign-off |
+| Frozen 1.1 layout | pins, pin order, outline, ports, V7 to M9 | unchanged | r19, sign-off |
+| Scan chains | 8, lengths within 10% | 1,668 to 1,669 flops, all shift in simulation | r19, own check |
+| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r19, own check |
+| Router violations, DRC, LVS | none | none | r19, sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r19, sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19, sign-off |
+| Planted faults caught | all | 23 of 23 | r19, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized, 83,045 placed | r19, sign-off |
 
-Power (104.9 mW on the workload) and IR drop rest on the SRAMs' typical-only timing and power views, so they are
-estimates.
+Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 ## What is closed and open
 
-Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in the whole run of r10 and in the release run of r11 from a clean
-checkout, with nothing pending, and again with the release bars in r15, where `make signoff` rebuilt it from the sources
-of 1.1. It stays open on these points, which change the base layout and are left for a later
-release: the cloning stage reads timing before the pins are placed, so it clones by load count and seldom by slack, and on
-the worst func setup paths the capture clock arrives about 42 ps early inside one equalizer tap
-(`u_equalizer_0.g_tap[3]`, r10 and r15).
+Release 1.2 closes the two open points of 1.0 and 1.1. The cloning stage runs after the global placement that sees the
+pins, and chooses registers by their placed slack as well as by the 24-load rule. Inside an equalizer tap the capture
+clock no longer arrives early: in 1.1 the launch and capture flops of the worst path hung on leaves of different branches,
+so that 8.9 ps of the derates on the unshared stages counted against setup, and in 1.2 each multiplier's sample copies
+and products share one leaf, and the worst func setup path lies outside the taps. The whole sign-off of r19 passed every
+check but two: the RTL check stopped on four clone names that it could not match, which the fixed clone list then passed
+in a run of that check alone, and the power goal stays open. Three layouts on different levers (r17, r18) saved at most
+2.7 mW. The SRAMs take 55.0 mW that no layout changes, and the flops that rarely change are clocked on every cycle
+because the RTL gives them no enable, so the goal needs clock gating in the RTL. The whole sign-off was not repeated
+after the fix, and the release run of the three releases has not been made.
 
 Release 1.1 (commit 0d20973) is released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of r15 ended with
 "SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS coypu_rcb_overrange: 32
-passed; not applicable: antenna, levels", with nothing pending, the committed views of both releases equal to the
-rebuilt ones, and both routed DEFs bit for bit those of r10 and r13. Its [frozen] figures against the 1.0 layout are 496
-cells added, none removed, resized or moved, and 968 nets rerouted. The worst func setup path of 1.1 is still the 1.0
-path in `u_equalizer_0.g_tap[3]`, since the ECO left every existing cell in place, so the two open points of 1.0 hold
-for 1.1 as well. The before-and-after table against r10 and the worst paths of each mode and corner are in
-`runs/r15_release_1_1.rst`.
+passed; not applicable: antenna, levels", with nothing pending and both routed DEFs bit for bit those of r10 and r13.
+Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in r10, r11 and r15. Both keep the two points that 1.2 closes.
 
-For both releases, five mutants survive the testbench because no port shows them (listed with their reasons in
+For all releases, five mutants survive the testbench because no port shows them (listed with their reasons in
 `doc/verification.rst`), paths into the SRAMs, power and IR drop are estimates, the sign-off DRC deck judges a sample of
 the die's windows, and ASAP7 has no LVS deck, so the layout check traces metal to the cells' pins without extracting
 devices. The run table and the record of each run are in `runs/`, and what the testbench, the own checks and the sign-off
@@ -69,8 +71,8 @@ command cover is in `doc/verification.rst`.
 
 Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
 `logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
-cells. For release 1.0 (r10 and r11) these are 73,311, 73,238 and 82,945, and synthesis's own report gives 73,321 with
-the ten SRAMs.
+cells. For release 1.1 (r15) these are 74,170, 74,072 and 83,441, and for release 1.0 (r10 and r11) 73,311, 73,238 and
+82,945.
 
 ## Using the repository
 
@@ -80,16 +82,21 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, generated cases, four-state run, sign-off of the RTL and testbench with coverage and mutants, testbench runs at `TAPS` = 3 and 8, the full flow to GDS, the early sign-off, and every own check of the layout, then the same for release 1.1: the patched copy's function sign-off and `TAPS` range, the ECO through routing and GDS, and its own checks |
+| `make ci` | The test command, on release 1.2: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants, testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0 and 1.1 run in `make signoff` |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
-| `make signoff` | The whole sign-off of release 1.0 and then of release 1.1 from a clean checkout, with the views and the own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make lowpower-gds` | Release 1.2: synthesis of the patched copy, the flow with the pins of 1.1, threshold recovery and GDS in `build/lowpower/` |
+| `make lowpower-views` | Release 1.2 hand-off views, as for 1.1 (`lowpower-views-update` copies the LEF and Liberty into `views/lowpower/`) |
+| `make lowpower-checks` | Own checks of the 1.2 layout: early sign-off, floorplan, flow results, scan shift, cell mix and fanout, clone list and equivalence |
+| `make lowpower-power`, `make overrange-power` | Power by group and kind from the flow's power report with a sign-off run's activity |
+| `make lowpower-clock-spread`, `make overrange-clock-spread` | Clock arrival over each equalizer tap, each multiplier and the port registers |
 | `make overrange-gds` | Release 1.1: the patched copy in `build/overrange/src`, its synthesis, the ECO on the routed 1.0 database and the final GDS in `build/overrange/` |
 | `make overrange-views` | Release 1.1 hand-off views: GDS, LEF, netlist, SPEF, SDC of each mode and Liberty of each mode at SS and FF (`overrange-views-update` copies the LEF and Liberty into `views/overrange/`) |
 | `make overrange-checks` | Own checks of the ECO'd layout: flow results, scan shift, cell mix and fanout, floorplan, equivalence with the patched RTL, four-state run, and the rebuilt 1.0 DEF against r10's (`check-release-def`) |
 | `make overrange-pictures` | The picture of the 1.1 layout with the ECO's cells ringed |
-| `make clone-list` | Writes the registers that the layout cloned into `signoff/coypu_rcb.clones.toml` |
+| `make clone-list`, `make lowpower-clone-list` | Write the registers that the layout cloned into `signoff/coypu_rcb.clones.toml` and `signoff/coypu_rcb_lowpower.clones.toml` |
 | `make pictures` | The layout pictures by unit in `doc/` |
 | `make port-timing` | The timing views' port arcs against the last sign-off run, for `doc/integration.rst` |
 | `make model` | The reference model's self-check |
@@ -103,12 +110,13 @@ Each flow stage restarts only when the content of what it reads has changed. `bu
 | `doc/` | Specification, interface, floorplan and clocking, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models in `rtl/models/` |
 | `model/` | Bit-exact reference model in Python and its self-check |
-| `tb/`, `tests/` | Top-level testbench, its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
+| `tb/`, `tests/` | Top-level testbench, the list of open items (`tb/pending`), its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
-| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts |
+| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/` |
 | `scripts/` | Own checks (floorplan, flow results, scan shift, cell mix and fanout, four-state run, TAPS range) and report helpers |
-| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, and of 1.1 in `views/overrange/` |
+| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/` and of 1.2 in `views/lowpower/` |
 | `eco/` | Release 1.1: the patch on the 1.0 sources, the ECO script and its make stages, views and checks |
-| `signoff/` | Sign-off configurations of 1.0 and of the 1.1 ECO, locked limits, the list of cloned registers and the pending list |
+| `lowpower/` | Release 1.2: its make stages, views, own checks and sign-off |
+| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO and of 1.2, the locked limits and the lists of cloned registers |
 | `tools/` | Everything that names a tool of the flow |
 | `runs/` | Run table and a record of each run that decided something |

@@ -12,13 +12,14 @@ carries four instances on one register ring.
 Release 1.2 lays the function of release 1.1 out afresh inside the same outline, pins and supply mesh, so it replaces 1.1
 at the top level without a change. Its flow (`flow/lowpower.mk`, `lowpower/`) fixes the pins from the 1.1 abstract before
 placement, clones registers from placed timing after the pins are placed, gives each multiplier of each equalizer tap one
-leaf of the clock tree, and raises the threshold of every cell that has setup slack to spare on the routed wires. It is
-signed off in r19 but for one goal: its power on the workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1,
-and that item stands open in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
+leaf of the clock tree, and raises the threshold of every cell that has setup slack to spare on the routed wires. Its whole
+sign-off (r19) passed every check but one goal, with the RTL check run again alone after a fix to the list of cloned
+registers: its power on the workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1, and that item stands open
+in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
 from a clean checkout has not been made. Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released,
 and `make` still rebuilds both bit for bit.
 
-## Targets and results of release 1.2 (commit aa78cbc, run r19)
+## Targets and results of release 1.2 (layout of commit aa78cbc, run r19)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|

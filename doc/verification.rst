@@ -392,7 +392,8 @@ patched copy each passed the testbench on the RTL and both netlists, coverage (9
 
 In the whole run of release 1.2 (``runs/r19_lowpower_signoff.rst``) the testbench passed on the RTL and both netlists,
 with the same coverage (99.0% and 97.5%) and mutant figures (28 of 30 and 18 of 20) as 1.1, and every planted fault (23 of
-23) was caught. Its RTL check passed in a run of its own after the list of cloned registers was corrected.
+23) was caught. The run was repeated after the list of cloned registers was corrected for the RTL check, and ended
+SIGNOFF OPEN with only the power goal open.
 
 What is not run
 ---------------

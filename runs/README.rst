@@ -201,8 +201,8 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 27,958 (die)
      - r18_lowpower_third_attempt.rst
    * - r19
-     - whole sign-off of release 1.2 (layout of r18): all checks pass but the RTL check, which stopped on the clone
-       list's names and passed alone with the list fixed; power goal open
+     - whole sign-off of release 1.2 (layout of r18): SIGNOFF OPEN, 31 passed, the power goal open, after a first run
+       whose RTL check stopped on the clone list's names
      - +13.7
      - 0
      - +11.8

@@ -25,7 +25,14 @@ row, and ``signoff run signoff/coypu_rcb_lowpower.toml --only rtl`` on the same 
    PASS  rtl          7 of 7 items passed, 804 s
            note: not a full proof: 1544 of 40968 compare points rest on 20000 random cycles (...)
 
-Every other check passed, the goal aside, and the record check wrote the run's 16 figures to ``runs/signoff.csv``.
+Every other check passed, the goal aside, and the record check wrote the run's 16 figures to ``runs/signoff.csv``. The
+whole run was then repeated on the same layout with the corrected list (commit 8fb0c3a) and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN coypu_rcb_lowpower (not signed off): 31 passed; open: goals; not applicable: antenna, levels
+
+with the same figures, its record check passing 18 of 18 against ``runs/signoff.csv``.
 
 Figures against release 1.1
 ---------------------------
@@ -203,6 +210,6 @@ worst path of each mode and corner, from ``scripts/worst_paths.py``:
 What was not run
 ----------------
 
-The whole sign-off was not repeated after the change to the clone list, and ``make signoff`` of the three releases from
-a clean checkout, which a release of 1.2 needs, was not run. Power and IR drop are estimates, because they rest on the
+``make signoff`` of the three releases from a clean checkout, which a release of 1.2 needs, was not run, nor
+``signoff run --release`` on release 1.2, which fails while ``tb/pending`` holds a row. Power and IR drop are estimates, because they rest on the
 SRAMs' typical-only views.

@@ -13,9 +13,8 @@ Release 1.2 lays the function of release 1.1 out afresh inside the same outline,
 at the top level without a change. Its flow (`flow/lowpower.mk`, `lowpower/`) fixes the pins from the 1.1 abstract before
 placement, clones registers from placed timing after the pins are placed, gives each multiplier of each equalizer tap one
 leaf of the clock tree, and raises the threshold of every cell that has setup slack to spare on the routed wires. Its whole
-sign-off (r19) passed every check but one goal, with the RTL check run again alone after a fix to the list of cloned
-registers: its power on the workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1, and that item stands open
-in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
+sign-off (r19) ended "SIGNOFF OPEN coypu_rcb_lowpower (not signed off): 31 passed; open: goals": its power on the
+workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1, and that item stands open in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
 from a clean checkout has not been made. Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released,
 and `make` still rebuilds both bit for bit.
 
@@ -53,11 +52,10 @@ pins, and chooses registers by their placed slack as well as by the 24-load rule
 clock no longer arrives early: in 1.1 the launch and capture flops of the worst path hung on leaves of different branches,
 so that 8.9 ps of the derates on the unshared stages counted against setup, and in 1.2 each multiplier's sample copies
 and products share one leaf, and the worst func setup path lies outside the taps. The whole sign-off of r19 passed every
-check but two: the RTL check stopped on four clone names that it could not match, which the fixed clone list then passed
-in a run of that check alone, and the power goal stays open. Three layouts on different levers (r17, r18) saved at most
+check but the power goal, after a first run whose RTL check stopped on four clone names that it could not match. Three layouts on different levers (r17, r18) saved at most
 2.7 mW. The SRAMs take 55.0 mW that no layout changes, and the flops that rarely change are clocked on every cycle
-because the RTL gives them no enable, so the goal needs clock gating in the RTL. The whole sign-off was not repeated
-after the fix, and the release run of the three releases has not been made.
+because the RTL gives them no enable, so the goal needs clock gating in the RTL. The release run of the three releases
+has not been made.
 
 Release 1.1 (commit 0d20973) is released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of r15 ended with
 "SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS coypu_rcb_overrange: 32

@@ -27,7 +27,10 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 export DIE_AREA = 0 0 203.04 137.70
 export CORE_AREA = 0.54 1.08 202.5 136.62
 export FOOTPRINT_TCL = $(DESIGN_DIR)/lowpower/pins.tcl
-export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+# Registers that seldom change get clock gates driven by their own data before the scan swap
+# (flow/lowpower/gating.tcl; the list is made by scripts/gating_list.py)
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/lowpower/floorplan.tcl
+export GATING_LIST = $(DESIGN_DIR)/lowpower/gating.txt
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08

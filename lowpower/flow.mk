@@ -30,7 +30,8 @@ $(LOWPOWER_STAMPS)/synth.hash: $(OVERRANGE)/design.json FORCE
 	$(LOWPOWER_STAMP) none $@ $(OVERRANGE_RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
 $(LOWPOWER_STAMPS)/floorplan.hash: $(LOWPOWER)/synth.v FORCE
 	$(LOWPOWER_STAMP) floorplan $@ $< $(LOWPOWER_RELEASE_LEF) "=$(LOWPOWER_SETTINGS)" $(FLOW_SDC) flow/rc.tcl \
-	  flow/lowpower/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+	  flow/lowpower/pins.tcl flow/lowpower/floorplan.tcl flow/lowpower/gating.tcl flow/lowpower/gating.txt \
+	  flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 $(LOWPOWER_STAMPS)/place.hash: $(LOWPOWER_RESULTS)/2_floorplan.odb FORCE
 	$(LOWPOWER_STAMP) place $@ $< "=$(LOWPOWER_SETTINGS)" flow/lowpower/place.tcl flow/clone.tcl flow/scan_chains.tcl
 $(LOWPOWER_STAMPS)/cts.hash: $(LOWPOWER_RESULTS)/3_place.odb FORCE

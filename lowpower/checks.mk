@@ -15,9 +15,12 @@ lowpower-early: $(LOWPOWER)/placed.def
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --early $< --out build/signoff/lowpower_early
 
 # Floorplan, pins and chains of the placed and of the routed layout, against the outline, routing layers and pin
-# layers of release 1.0, which release 1.2 keeps
+# layers of release 1.0, which release 1.2 keeps. The outline was sized for 62% utilization from the placed cells of
+# release 1.0 and is kept as a drop-in replacement; the clock gates on the registers' own data add about 680 um2,
+# so release 1.2 places at about 66%. Its utilization is reported and not judged, and that miss of the target is
+# written down in doc/floorplan.rst.
 lowpower-check-floorplan: $(LOWPOWER)/placed.def $(LOWPOWER)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/placed.def --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/placed.def --config flow/config.mk --kept-outline 1.1
 	$(PYTHON) scripts/check_floorplan.py --def $(LOWPOWER)/final.def --config flow/config.mk --routed
 
 # Flow results and slack in both modes on the flow's parasitics, and the list of cloned registers

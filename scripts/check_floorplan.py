@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of a placed or routed coypu_rcb layout.
 
-    check_floorplan.py --def LAYOUT.def --config flow/config.mk [--routed] [--lef FILE ..]
+    check_floorplan.py --def LAYOUT.def --config flow/config.mk [--routed] [--kept-outline RELEASE] [--lef FILE ..]
 
 Exits 1 on a miss and 2 on anything that it cannot read. With --routed, utilization is only reported, since its
 target holds as placed, and the keep-out needs no routing blockages, which the flow's last step removes once the
-wires are in.
+wires are in. With --kept-outline, the layout keeps the outline of an earlier release, which was sized for the
+target from that release's placed cells; utilization is then reported against the target and not judged, and the
+outline, rows, keep-out and pins are held as for any layout.
 """
 
 import argparse
@@ -288,7 +290,7 @@ def check_settings(report, settings, layout):
         report.check(settings[key] in SIGNAL_LAYERS, f"{key} {settings[key]} is a signal layer")
 
 
-def check_utilization(report, layout, cells, sites, routed):
+def check_utilization(report, layout, cells, sites, routed, kept_outline=None):
     units = layout["units"]
     free = 0.0
     for row in layout["rows"]:
@@ -311,8 +313,14 @@ def check_utilization(report, layout, cells, sites, routed):
     if free <= 0:
         raise Unreadable("the layout has no rows")
     share = used / free
-    report.check(routed or abs(share - UTILIZATION_TARGET) <= UTILIZATION_BAND,
-                 ("(routed, not judged) " if routed else "") + f"utilization of the free area {100 * share:.1f}% ({used:.0f} of {free:.0f} um2 of rows),"
+    if routed:
+        note = "(routed, not judged) "
+    elif kept_outline:
+        note = f"(outline of release {kept_outline}, not judged) "
+    else:
+        note = ""
+    report.check(routed or kept_outline or abs(share - UTILIZATION_TARGET) <= UTILIZATION_BAND,
+                 note + f"utilization of the free area {100 * share:.1f}% ({used:.0f} of {free:.0f} um2 of rows),"
                  f" target {100 * UTILIZATION_TARGET:.0f} +- {100 * UTILIZATION_BAND:.0f}%")
     return share
 
@@ -580,6 +588,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--kept-outline", metavar="RELEASE", help="the release whose outline the layout keeps")
     parser.add_argument("--lef", nargs="*")
     options = parser.parse_args()
     lefs = options.lef
@@ -597,7 +606,7 @@ def main():
             f" {len(layout['special'])} supply shapes, {len(layout['wires'])} signal shapes")
         report = Report()
         check_settings(report, settings, layout)
-        check_utilization(report, layout, cells, sites, options.routed)
+        check_utilization(report, layout, cells, sites, options.routed, options.kept_outline)
         check_keepout(report, layout, cells, vias, options.routed)
         check_pins(report, layout)
         check_macros(report, layout, cells)

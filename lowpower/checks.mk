@@ -4,7 +4,7 @@ LOWPOWER_CHECKS = $(LOWPOWER)/checks
 LOWPOWER_SIGNOFF_CONFIG = signoff/$(DESIGN)_lowpower.toml
 
 .PHONY: lowpower-early lowpower-check-floorplan lowpower-check-flow lowpower-check-scan lowpower-check-cells lowpower-equiv \
-  lowpower-checks lowpower-function lowpower-signoff
+  lowpower-check-def lowpower-checks lowpower-function lowpower-signoff
 
 # Placed layout as DEF, for the early sign-off and the floorplan check
 $(LOWPOWER)/placed.def: $(LOWPOWER_RESULTS)/3_place.odb flow/write_def.tcl
@@ -49,8 +49,14 @@ lowpower-equiv: $(LOWPOWER)/synth.v $(LOWPOWER)/6_final.v
 	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(LOWPOWER)/6_final.v,$(LOWPOWER)/equiv/final,\
 	  --stages $(LOWPOWER)/reports/stages --scan))
 
+# Release 1.2 is kept as 1.0 and 1.1 are: every rebuild must give its released DEF bit for bit
+LOWPOWER_DEF_SUM ?= eco/release_1.2.md5
+lowpower-check-def: $(LOWPOWER)/final.def
+	@echo "lowpower-check-def: $< against $(LOWPOWER_DEF_SUM)"
+	@md5sum --check --strict $(LOWPOWER_DEF_SUM) || { echo "lowpower-check-def: FAIL: $< is not the released layout"; exit 1; }
+
 lowpower-checks: lowpower-early lowpower-check-floorplan lowpower-check-flow lowpower-check-scan lowpower-check-cells \
-  lowpower-equiv
+  lowpower-equiv lowpower-check-def
 
 # Model, cases and reset runs of the patched copy, and sign-off of its RTL and testbench with coverage and mutants
 lowpower-function: $(OVERRANGE)/design.json overrange-four-state

@@ -18,19 +18,19 @@ coypu_rcb,wire_length_um,453999
 coypu_rcb_lowpower,bench_latency_cycles,14
 coypu_rcb_lowpower,bench_train_cycles,1697
 coypu_rcb_lowpower,bench_update_cycles,13
-coypu_rcb_lowpower,cell_area_um2,12802.1
+coypu_rcb_lowpower,cell_area_um2,13617.1
 coypu_rcb_lowpower,core_area_um2,27373.7
 coypu_rcb_lowpower,die_area_um2,27958.6
-coypu_rcb_lowpower,excepted_endpoints,123
+coypu_rcb_lowpower,excepted_endpoints,128
 coypu_rcb_lowpower,exceptions,13
-coypu_rcb_lowpower,hold_slack_ns,0.011769
+coypu_rcb_lowpower,hold_slack_ns,0.011552
 coypu_rcb_lowpower,max_delays_ns,0.678
 coypu_rcb_lowpower,period_ns,0.678
-coypu_rcb_lowpower,power_mw,102.224
-coypu_rcb_lowpower,setup_slack_ns,0.013671
+coypu_rcb_lowpower,power_mw,97.2179
+coypu_rcb_lowpower,setup_slack_ns,0.013147
 coypu_rcb_lowpower,synth_cells,74170
-coypu_rcb_lowpower,timed_endpoints,68130
-coypu_rcb_lowpower,wire_length_um,433543
+coypu_rcb_lowpower,timed_endpoints,68990
+coypu_rcb_lowpower,wire_length_um,460719
 coypu_rcb_overrange,bench_latency_cycles,14
 coypu_rcb_overrange,bench_train_cycles,1697
 coypu_rcb_overrange,bench_update_cycles,13

@@ -126,3 +126,13 @@ lowpower-gating-list:
 	$(PYTHON) scripts/gating_list.py $(LOWPOWER)/gating/survey.txt $(GATING_SOURCE)/activity/activity.tcl \
 	  $(GATING_SOURCE)/power/instances.tsv flow/lowpower/gating.txt $(LOWPOWER)/gating/list.rpt $(GATING_OPTIONS) \
 	  --source "the routed layout and sign-off run r19"
+
+# Worst setup and hold paths through the cloned registers and their clones, at SS on the flow's parasitics, for the
+# run records
+.PHONY: lowpower-clone-paths
+lowpower-clone-paths: $(LOWPOWER)/6_final.odb $(LOWPOWER)/6_final.spef
+	@mkdir -p $(LOWPOWER)/clones
+	env LAYOUT_DB=$(LOWPOWER)/6_final.odb CLONE_SPEF=$(LOWPOWER)/6_final.spef CLONE_SDC=constraints/$(DESIGN)_func.sdc \
+	  CLONE_LIBS='$(strip $(call corner_libs,SS))' \
+	  $(call run_layout,flow/lowpower/clone_paths.tcl,$(LOWPOWER)/clones/paths.log) && \
+	  grep -h "^clone_paths: " $(LOWPOWER)/clones/paths.log

@@ -204,7 +204,7 @@ RTL, gating the flops that seldom change, done in the layout with the registers'
    * - Clock gates on 2,937 flops that change in at most 5% of cycles, enabled when some bit's D differs from its
        state (180 gates)
      - 4.65
-     - 5.0 (registers 18.85 against 24.16 mW, gates and their logic 0.21 mW), r21
+     - 5.0 (r21 against r19: 97.22 against 102.22 mW, the registers 18.86 against 24.16 mW)
 
 The gates sit on the free clock tree (``flow/lowpower/gating.tcl``, from the floorplan hook ahead of the scan swap):
 each group of a register's bits, or of a module's small registers, gets one ``ICGx1`` whose enable ORs one ``XNOR2x1``

@@ -91,17 +91,20 @@ level without a change to your floorplan or wiring.
    * - Registers and function
      - None. The RTL, testbench and cases are those of 1.1
    * - Timing views
-     - Same pins and arcs as 1.1, with new values, because the clock tree, placement and sizes are new. The mean clock
-       arrival at the registers is 292.1 ps at SS against 286.7 ps, so read the insertion delay from the views' second
-       comment line and balance your tree to it again
+     - Same pins and arcs as 1.1, with new values, because the clock tree, placement, clock gates and sizes are new.
+       The views' second comment line gives the mean clock arrival at the registers of ``clk`` as 281.9 ps at SS and
+       162.1 ps at FF, against 277.0 ps at SS for 1.1 (sign-off's own figure at SS: 289.5 ps against 286.7 ps), so
+       balance your tree to the insertion delay of the 1.2 views again
    * - Netlist and layout
-     - A new netlist and placement, 83,045 standard cells placed against 83,441, with 278 register clones and 14.1%
-       of the cells in SLVT
+     - A new netlist and placement, 88,660 standard cells placed against 83,441, with 341 register clones, 180 clock
+       gates driven by their registers' own data, and 14.6% of the cells in SLVT
    * - Scan
-     - Eight chains of 1,668 to 1,669 flops in a new order, so the scan patterns of 1.1 do not apply to 1.2 and new
-       patterns are needed
+     - Eight chains of 1,676 to 1,677 flops in a new order, so the scan patterns of 1.1 do not apply to 1.2 and new
+       patterns are needed. The new clock gates open on ``scan_en``, as those of the RTL do, so every flop shifts
    * - Power
-     - 102.2 mW on the workload against 104.9 mW (estimates), 2.7 mW less for each of the four instances
+     - 97.2 mW on the workload against 104.9 mW (estimates, r21 and r15), 7.7 mW less for each of the four
+       instances: clock network 6.96 against 8.15 mW, registers 18.86 against 24.97 mW, logic 16.43 against 16.85 mW,
+       SRAMs 54.97 mW in both
 
 Placement
 ---------
@@ -117,8 +120,8 @@ Power
 VDD and VSS are pins on the M9 straps of the block's mesh. Feed every M9 strap from the top-level grid. The static IR-drop
 limit of 3% of the supply is shared between the levels, because their drops add. With ideal supplies on its M9 pins the
 block drops 1.63% on VDD and 1.83% on VSS in releases 1.0 and 1.1 (r10, an estimate on the SRAMs' stated powers), so
-the top level's grid may add at most 1.37% and 1.17% at the block's pins. Release 1.2 drops 1.45% and 1.83% (r19), which
-leaves the same 1.17% on VSS.
+the top level's grid may add at most 1.37% and 1.17% at the block's pins. Release 1.2 drops 1.46% and 1.88% (r21), which
+leaves 1.12% on VSS for the top level's grid.
 
 Clocks and resets
 -----------------

@@ -401,7 +401,9 @@ patched copy each passed the testbench on the RTL and both netlists, coverage (9
 In the whole run of release 1.2 (``runs/r19_lowpower_signoff.rst``) the testbench passed on the RTL and both netlists,
 with the same coverage (99.0% and 97.5%) and mutant figures (28 of 30 and 18 of 20) as 1.1, and every planted fault (23 of
 23) was caught. The run was repeated after the list of cloned registers was corrected for the RTL check, and ended
-SIGNOFF OPEN with only the power goal open.
+SIGNOFF OPEN with only the power goal open. The whole run of the layout with data clock gates
+(``runs/r21_lowpower_signoff.rst``) ended SIGNOFF PASS: the testbench passed on the RTL and both netlists with the same
+coverage and mutant figures, every planted fault was caught, and the power goal was met at 97.2 mW.
 
 What is not run
 ---------------

@@ -211,3 +211,23 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 83,045 placed
      - 27,958 (die)
      - r19_lowpower_signoff.rst
+   * - r20
+     - release 1.2, clock gates on 2,937 flops driven by their own data, partial sign-off (power, slack, electrical)
+     - +10.2
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 74,170 synthesized
+     - 27,958 (die)
+     - r20_lowpower_data_gates.rst
+   * - r21
+     - whole sign-off of release 1.2 with data clock gates and a setup margin of 15 ps: SIGNOFF PASS, 97.2 mW
+     - +13.1
+     - 0
+     - +11.6
+     - 75 tracks at global route, 44 after repair
+     - 0
+     - 74,170 synthesized, 88,660 placed
+     - 27,958 (die)
+     - r21_lowpower_signoff.rst

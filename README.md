@@ -11,51 +11,60 @@ carries four instances on one register ring.
 
 Release 1.2 lays the function of release 1.1 out afresh inside the same outline, pins and supply mesh, so it replaces 1.1
 at the top level without a change. Its flow (`flow/lowpower.mk`, `lowpower/`) fixes the pins from the 1.1 abstract before
-placement, clones registers from placed timing after the pins are placed, gives each multiplier of each equalizer tap one
-leaf of the clock tree, and raises the threshold of every cell that has setup slack to spare on the routed wires. Its whole
-sign-off (r19) ended "SIGNOFF OPEN coypu_rcb_lowpower (not signed off): 31 passed; open: goals": its power on the
-workload is 102.2 mW against a goal of 99.6 mW, 2.7 mW below 1.1, and that item stands open in `tb/pending`. Release 1.2 is not yet released, since the release run of all three releases
-from a clean checkout has not been made. Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released,
-and `make` still rebuilds both bit for bit.
+placement, gates the clocks of 2,937 seldom-changing flops by their own data, clones registers from placed timing after
+the pins are placed, gives each multiplier of each equalizer tap its own leaf of the clock tree, and raises the threshold
+of every cell that has setup slack to spare on the routed wires. Its whole sign-off (r21) ended "SIGNOFF PASS
+coypu_rcb_lowpower: 31 passed; not applicable: antenna, levels, record", at 97.2 mW on the workload against the goal of
+99.6 mW and 104.9 mW for 1.1. RELEASE_RUN_PARAGRAPH
 
-## Targets and results of release 1.2 (layout of commit aa78cbc, run r19)
+## Targets and results of release 1.2 (layout of commit 5bb6e4d, run r21)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +13.7 ps (func SS), +570.4 ps (shift SS) | r19, sign-off |
-| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +11.8 ps (FF, both modes), +27.1 ps (SS) | r19, sign-off |
-| Power on the workload | at most 99.6 mW | 102.2 mW (1.1: 104.9 mW), estimate, open in `tb/pending` | r19, sign-off |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r19, testbench in sign-off |
-| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r19, testbench in sign-off |
-| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r19, testbench in sign-off |
-| Static IR drop | 3% per rail | 1.45% VDD, 1.83% VSS (estimate) | r19, sign-off |
-| SLVT cells | at most 32% | 14.1% | r19, own check |
-| Register fanout after placement | at most 24 | 24 | r19, own check |
-| Clones | from placed timing | 278 clones of 231 registers, 178 of them chosen by placed slack | r19, cloning report |
-| Tap clocks | capture not early inside a tap | each multiplier's flops on one leaf, 1.0 to 3.6 ps apart (1.1: 1.6 to 10.5 ps over 3 to 9 leaves) | r19, own check |
-| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.1 | r19, sign-off |
-| Frozen 1.1 layout | pins, pin order, outline, ports, V7 to M9 | unchanged | r19, sign-off |
-| Scan chains | 8, lengths within 10% | 1,668 to 1,669 flops, all shift in simulation | r19, own check |
-| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r19, own check |
-| Router violations, DRC, LVS | none | none | r19, sign-off |
-| Coverage, lines and branches | 90% | 99.0%, 97.5% | r19, sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r19, sign-off |
-| Planted faults caught | all | 23 of 23 | r19, sign-off |
-| Size | about 80,000 placed cells | 74,170 synthesized, 83,045 placed | r19, sign-off |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 678 ps (hand-off: +10 ps) | +13.1 ps (func SS), +574.5 ps (shift SS) | r21, sign-off |
+| Hold, SS and FF | 0 ps (hand-off: +8 ps at FF) | +11.6 ps (FF, both modes), +28.4 ps (SS) | r21, sign-off |
+| Power on the workload | at most 99.6 mW (1.1 less 5%) | 97.2 mW (1.1: 104.9 mW), estimate: clock network 6.96, registers 18.86, logic 16.43, SRAMs 54.97 mW | r21, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r21, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r21, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r21, testbench in sign-off |
+| Static IR drop | 3% per rail | 1.46% VDD, 1.88% VSS (estimate) | r21, sign-off |
+| SLVT cells | at most 32% | 14.6% | r21, own check |
+| Register fanout after placement | at most 24 | 24 | r21, own check |
+| Clones | from placed timing | 341 clones of 299 registers, 259 of them chosen by placed slack | r21, cloning report |
+| Tap clocks | capture not early inside a tap | worst func setup path outside the taps; a multiplier's flops on its leaf and at most one data gate, 0.9 to 14.7 ps apart (1.1: 1.6 to 10.5 ps) | r21, own check |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.1 | r21, sign-off |
+| Utilization of the free rows | 62% | 66.2% placed, missed at the kept outline of 1.1 (reported, not judged) | r21, own check |
+| Frozen 1.1 layout | pins, pin order, outline, ports, V7 to M9 | unchanged | r21, sign-off |
+| Scan chains | 8, lengths within 10% | 1,676 to 1,677 flops, all shift in simulation | r21, own check |
+| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r21, own check |
+| Router violations, DRC, LVS | none | none | r21, sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r21, sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r21, sign-off |
+| Planted faults caught | all | 23 of 23 | r21, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized, 88,660 placed | r21, sign-off |
 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 ## What is closed and open
 
-Release 1.2 closes the two open points of 1.0 and 1.1. The cloning stage runs after the global placement that sees the
-pins, and chooses registers by their placed slack as well as by the 24-load rule. Inside an equalizer tap the capture
-clock no longer arrives early: in 1.1 the launch and capture flops of the worst path hung on leaves of different branches,
-so that 8.9 ps of the derates on the unshared stages counted against setup, and in 1.2 each multiplier's sample copies
-and products share one leaf, and the worst func setup path lies outside the taps. The whole sign-off of r19 passed every
-check but the power goal, after a first run whose RTL check stopped on four clone names that it could not match. Three layouts on different levers (r17, r18) saved at most
-2.7 mW. The SRAMs take 55.0 mW that no layout changes, and the flops that rarely change are clocked on every cycle
-because the RTL gives them no enable, so the goal needs clock gating in the RTL. The release run of the three releases
-has not been made.
+Release 1.2 closes the two open points of 1.0 and 1.1 and meets its power goal. The cloning stage runs after the global
+placement that sees the pins, and chooses registers by their placed slack as well as by the 24-load rule. Inside an
+equalizer tap the capture clock no longer arrives early on the worst path: in 1.1 the launch and capture flops of the
+worst path hung on leaves of different branches, so that 8.9 ps of the derates on the unshared stages counted against
+setup, and in 1.2 each multiplier's sample copies and products share one leaf (r19), and the worst func setup path lies
+outside the taps. The power came down in two steps: three layouts on the clock tree, hold buffers, thresholds and
+clones saved 2.7 mW (r17 to r19), and clock gates driven by the registers' own data, added in the layout without an RTL
+change, saved 5.0 mW more (r20, r21).
+
+What 1.2 leaves open or trades:
+
+- The gates and their logic take about 680 um2 inside the kept outline, so the placed cells fill 66.2% of the free rows
+  against the specification's 62%. The outline is that of 1.1 by the release's terms, so the floorplan check reports
+  this utilization without judging it; routing is clean.
+- Where a multiplier's register is gated, its flops hang on the gate and the rest on the multiplier's leaf, so a tap's
+  flops spread up to 21.3 ps (r19: 14.5 ps). No tap path is among sign-off's 15 worst func setup paths.
+- The SRAMs take 55.0 mW, 57% of the total, since their clocks run on every edge; only the RTL wrappers can change that.
+- Register clones rose to 341, since each gated flop's output drives one more cell.
 
 Release 1.1 (commit 0d20973) is released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of r15 ended with
 "SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS coypu_rcb_overrange: 32
@@ -70,8 +79,8 @@ command cover is in `doc/verification.rst`.
 
 Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
 `logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
-cells. For release 1.1 (r15) these are 74,170, 74,072 and 83,441, and for release 1.0 (r10 and r11) 73,311, 73,238 and
-82,945.
+cells. For release 1.2 (r21) these are 74,170, 74,072 and 88,660, for release 1.1 (r15) 74,170, 74,072 and 83,441, and
+for release 1.0 (r10 and r11) 73,311, 73,238 and 82,945.
 
 ## Using the repository
 
@@ -88,7 +97,9 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 | `make signoff` | The whole sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make lowpower-gds` | Release 1.2: synthesis of the patched copy, the flow with the pins of 1.1, threshold recovery and GDS in `build/lowpower/` |
 | `make lowpower-views` | Release 1.2 hand-off views, as for 1.1 (`lowpower-views-update` copies the LEF and Liberty into `views/lowpower/`) |
-| `make lowpower-checks` | Own checks of the 1.2 layout: early sign-off, floorplan, flow results, scan shift, cell mix and fanout, clone list and equivalence |
+| `make lowpower-checks` | Own checks of the 1.2 layout: early sign-off, floorplan, flow results, scan shift, cell mix and fanout, clone list, equivalence, and the rebuilt DEF against the released one (`lowpower-check-def`) |
+| `make lowpower-clone-paths` | Worst setup and hold paths through the cloned registers of 1.2 and their clones |
+| `make lowpower-gating-survey`, `make lowpower-gating-list` | The survey of a routed 1.2 layout and the choice of registers gated by their own data (`flow/lowpower/gating.txt`, made once from r19) |
 | `make lowpower-power`, `make overrange-power` | Power by group and kind from the flow's power report with a sign-off run's activity |
 | `make lowpower-clock-spread`, `make overrange-clock-spread` | Clock arrival over each equalizer tap, each multiplier and the port registers |
 | `make overrange-gds` | Release 1.1: the patched copy in `build/overrange/src`, its synthesis, the ECO on the routed 1.0 database and the final GDS in `build/overrange/` |

@@ -15,7 +15,8 @@ placement, gates the clocks of 2,937 seldom-changing flops by their own data, cl
 the pins are placed, gives each multiplier of each equalizer tap its own leaf of the clock tree, and raises the threshold
 of every cell that has setup slack to spare on the routed wires. Its whole sign-off (r21) ended "SIGNOFF PASS
 coypu_rcb_lowpower: 31 passed; not applicable: antenna, levels, record", at 97.2 mW on the workload against the goal of
-99.6 mW and 104.9 mW for 1.1. RELEASE_RUN_PARAGRAPH
+99.6 mW and 104.9 mW for 1.1. The release run of the three releases from a clean checkout had not ended when this was written, so 1.2 is not yet
+released.
 
 ## Targets and results of release 1.2 (layout of commit 5bb6e4d, run r21)
 

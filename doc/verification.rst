@@ -403,7 +403,9 @@ with the same coverage (99.0% and 97.5%) and mutant figures (28 of 30 and 18 of 
 23) was caught. The run was repeated after the list of cloned registers was corrected for the RTL check, and ended
 SIGNOFF OPEN with only the power goal open. The whole run of the layout with data clock gates
 (``runs/r21_lowpower_signoff.rst``) ended SIGNOFF PASS: the testbench passed on the RTL and both netlists with the same
-coverage and mutant figures, every planted fault was caught, and the power goal was met at 97.2 mW.
+coverage and mutant figures, every planted fault was caught, and the power goal was met at 97.2 mW. The release run
+of all three releases from a clean checkout (``runs/r22_release_1_2.rst``) gave SIGNOFF PASS with ``--release`` on
+1.0, 1.1 and 1.2, each routed DEF bit for bit its released one.
 
 What is not run
 ---------------

@@ -231,3 +231,13 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 88,660 placed
      - 27,958 (die)
      - r21_lowpower_signoff.rst
+   * - r22
+     - release run of 1.0, 1.1 and 1.2 from a clean checkout of e63f280: SIGNOFF PASS on all three with --release
+     - +12.0, +12.0, +13.1
+     - 0
+     - +12.0, +12.2, +11.6
+     - 
+     - 0
+     - 88,660 placed (1.2)
+     - 27,958 (die)
+     - r22_release_1_2.rst

@@ -4,7 +4,7 @@ COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband osc
 ASAP7 hard macro at 1.475 GHz. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a
 complex equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit
 output samples a cycle (5.9 GS/s). An update engine trains the equalizer taps by exact normalized LMS over captured records,
-one update per reference sample. The block holds about 83,000 placed cells and ten SRAM macros, and the digitizer ASIC
+one update per reference sample. Release 1.2 holds about 88,700 placed cells and ten SRAM macros, and the digitizer ASIC
 carries four instances on one register ring.
 
 ![Placed cells of coypu_rcb release 1.2 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_lowpower.png)
@@ -15,10 +15,18 @@ placement, gates the clocks of 2,937 seldom-changing flops by their own data, cl
 the pins are placed, gives each multiplier of each equalizer tap its own leaf of the clock tree, and raises the threshold
 of every cell that has setup slack to spare on the routed wires. Its whole sign-off (r21) ended "SIGNOFF PASS
 coypu_rcb_lowpower: 31 passed; not applicable: antenna, levels, record", at 97.2 mW on the workload against the goal of
-99.6 mW and 104.9 mW for 1.1. The release run of the three releases from a clean checkout had not ended when this was written, so 1.2 is not yet
-released.
+99.6 mW and 104.9 mW for 1.1.
 
-## Targets and results of release 1.2 (layout of commit 5bb6e4d, run r21)
+**Release 1.2 is commit e63f280.** From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt the three
+releases, each routed DEF bit for bit its released one, and ended (r22):
+
+    SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS coypu_rcb_overrange: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS coypu_rcb_lowpower: 32 passed; not applicable: antenna, levels
+
+Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
+
+## Targets and results of release 1.2 (commit e63f280, runs r21 and r22)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -35,7 +43,8 @@ released.
 | Tap clocks | capture not early inside a tap | worst func setup path outside the taps; a multiplier's flops on its leaf and at most one data gate, 0.9 to 14.7 ps apart (1.1: 1.6 to 10.5 ps) | r21, own check |
 | Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.1 | r21, sign-off |
 | Utilization of the free rows | 62% | 66.2% placed, missed at the kept outline of 1.1 (reported, not judged) | r21, own check |
-| Frozen 1.1 layout | pins, pin order, outline, ports, V7 to M9 | unchanged | r21, sign-off |
+| Frozen 1.1 layout | pins, pin order, outline, ports, V7 to M9 | unchanged | r21, r22, sign-off |
+| Release run | SIGNOFF PASS with `--release` on 1.0, 1.1 and 1.2 from a clean checkout | all three pass, DEFs bit for bit | r22 |
 | Scan chains | 8, lengths within 10% | 1,676 to 1,677 flops, all shift in simulation | r21, own check |
 | Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r21, own check |
 | Router violations, DRC, LVS | none | none | r21, sign-off |
@@ -67,10 +76,12 @@ What 1.2 leaves open or trades:
 - The SRAMs take 55.0 mW, 57% of the total, since their clocks run on every edge; only the RTL wrappers can change that.
 - Register clones rose to 341, since each gated flop's output drives one more cell.
 
+Release 1.2 is released as commit e63f280 (r22); its layout is that of r21, unchanged byte for byte since commit 5bb6e4d.
 Release 1.1 (commit 0d20973) is released: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of r15 ended with
 "SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS coypu_rcb_overrange: 32
 passed; not applicable: antenna, levels", with nothing pending and both routed DEFs bit for bit those of r10 and r13.
-Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in r10, r11 and r15. Both keep the two points that 1.2 closes.
+Release 1.0 (commit 9ea4735) gave SIGNOFF PASS in r10, r11 and r15. Both passed again in the release run of r22. Both
+keep the two points that 1.2 closes.
 
 For all releases, five mutants survive the testbench because no port shows them (listed with their reasons in
 `doc/verification.rst`), paths into the SRAMs, power and IR drop are estimates, the sign-off DRC deck judges a sample of

@@ -357,13 +357,14 @@ routed netlist, the threshold mix and register loads, the list of cloned registe
 (``signoff/coypu_rcb_lowpower.clones.toml``), and the equivalence of the synthesized and routed netlists with the patched
 RTL.
 
-The clock gates that release 1.2 adds on registers' own data (``flow/lowpower/gating.tcl``, runs r20 and r21) change
-no function when their enable, "some bit's D differs from its state", is right. Three runs read them: eqcheck proves the
-synthesized and routed netlists equal to the patched RTL with each gate read as an enable (``make lowpower-equiv``); the
-testbench of the sign-off command runs on the final netlist with the gates in it; and the scan simulation shifts every
-chain through the gated flops, whose gates open on ``scan_en``. ``flow/lowpower/gating.tcl`` stops the flow when a
-listed flop is missing, has no D or QN net, or hangs on another clock net than its group. ``scripts/gating_list.py``,
-which chose the groups, stopped with an error on a survey line of four fields in place of six.
+The clock gates that release 1.2 adds on registers' own data (``flow/lowpower/gating.tcl``, runs r20 and r21) change no
+function when their enable, "some bit's D differs from its state", is right. Three runs read them: the equivalence
+checker proves the synthesized and routed netlists equal to the patched RTL with each gate read as an enable (``make
+lowpower-equiv``); the testbench of the sign-off command runs on the final netlist with the gates in it; and the scan
+simulation shifts every chain through the gated flops, whose gates open on ``scan_en``. ``flow/lowpower/gating.tcl``
+stops the flow when a listed flop is missing, has no D or QN net, or hangs on another clock net than its group.
+``scripts/gating_list.py``, which chose the groups, stopped with an error on a survey line of four fields in place of
+six.
 
 Three more scripts serve the power and clock work of the release. Each failed once on a planted bad input.
 

@@ -74,8 +74,8 @@ By the instance table, the flops drew 18.85 mW against 24.16 (-5.31 mW), the 180
 and OR cells 0.04 mW, and the rest of the logic and the tree 0.06 mW more: 5.04 mW saved against the estimate of 4.65.
 The electrical check passed, and the clocks check, run on the first layout, passed 16 of 16 (skew 29.6 ps, port
 registers within 15.1 ps of the mean arrival). The worst setup paths are the interpolators' of r19, not through a gate.
-eqcheck proves the synthesized and the routed netlists equal to the patched RTL (``make lowpower-equiv``), with the
-gates read as enables.
+The equivalence checker proves the synthesized and the routed netlists equal to the patched RTL (``make
+lowpower-equiv``), with the gates read as enables.
 
 Costs
 -----

@@ -221,3 +221,106 @@ top, so ``make lowpower-check-floorplan`` reports the utilization of 1.2 without
 router violations and no DRC. The SRAM clocks still run on every edge, whether or not a memory is enabled, which only
 the RTL wrappers can change.
 
+
+Release 1.3 at 645 ps
+---------------------
+
+Release 1.3 is the function of 1.1 closed at 645 ps, inside the outline, pins, macro row, keep-out and M8 and M9 mesh of
+release 1.2. Its flow (``flow/fast.mk``, ``fast/``) lays the block out afresh from the same scripts as 1.2, with its own
+constraints at 645 ps (``constraints/coypu_rcb_fast_func.sdc`` and ``coypu_rcb_fast_flow.sdc``).
+
+Budget
+~~~~~~
+
+``make fast-budget`` times the routed layout of release 1.2 at 645 ps with no new layout, at SS on the flow's
+parasitics, and sets every endpoint under the hand-off's 10 ps of setup slack in a class (``scripts/setup_budget.py``).
+A path whose capture clock arrives more than 15 ps before its launch clock, after the reconvergence credit, counts as a
+skew path whatever its data path. The layout that met +13.1 ps at 678 ps gives -18.0 ps and 2,853 endpoints under the bar
+(r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Captured by RVT flops
+   * - Tap broadcast, sample copies to the products
+     - 266
+     - -18.0
+     - 235
+   * - Multiplier to adder tree
+     - 187
+     - -17.9
+     - 119
+   * - Equalizer to interpolator, around the keep-out
+     - 8
+     - -17.5
+     - 4
+   * - Interpolator and recombiner
+     - 266
+     - -18.0
+     - 212
+   * - Update loop
+     - 291
+     - -17.9
+     - 249
+   * - Port registers
+     - 3
+     - -16.9
+     - 3
+   * - Clock skew or early capture
+     - 1,831
+     - -18.0
+     - 1,357
+   * - Other (bank read data to the register file)
+     - 1
+     - -7.2
+     - 1
+
+The miss is spread evenly, since the repair of 1.2 brought every path to about 10 ps past 678 ps. By unit the update
+engine holds 1,347 of the endpoints, the equalizers 878, the interpolators 520 and the recombiner 64. The worst paths
+carry 470 to 560 ps of cells and under 10 ps of wire delay at the input pins, so wire length does not bind, and two
+thirds of the endpoints are skew paths, where the launch clock comes 35 to 45 ps after the capture clock before the credit
+(launch at 300 to 312 ps against a mean arrival of 282 ps). The worst of them launch from flops behind the data clock gates
+of 1.2, whose gate and extra buffer stage put them late. Of the 180 data gates, 149 have their own enable under the bar.
+
+Plan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Serves
+     - Estimate
+   * - Repair after the tree and after global routing at 645 ps, aiming 10 ps past setup
+     - every class
+     - most of the 33 ps, as at 678 ps
+   * - Thresholds: the repair's own swaps, then the recovery stage's lower thresholds on late paths, now with the
+       capture flop too, whose setup time drops from about 35 to 21 ps from RVT to SLVT, within 32% SLVT
+     - every class, most of all the skew paths, whose endpoints are 76% RVT
+     - 5 to 14 ps on the last paths
+   * - Useful skew: a clock leaf buffer or gate of the worst path one threshold slower on the capture side or faster on
+       the launch side, on the routed layout, kept only where setup gains and hold keeps its floor
+     - skew paths
+     - a few ps on the last paths
+   * - Data clock gates of 1.2 kept only where the gate's enable and its flops keep the bar (19 of 180 groups, 346 of
+       2,937 flops, ``make fast-gating-keep``)
+     - skew paths from gated flops, gate enables
+     - the 149 enables and the late launches, for about 4.4 mW
+   * - Clones from placed timing, as in 1.2, now against the 645 ps timing
+     - tap broadcast, whose sample copies show up to 125 ps clock to output
+     - more clones of the broadcast and tap registers
+   * - Placement regions or bounds along the data flow
+     - equalizer to interpolator
+     - not needed, with under 10 ps of wire delay on any worst path
+   * - Pin-side buffers
+     - port registers
+     - not needed, with 3 endpoints
+   * - Synthesis at 645 ps
+     - every class
+     - to be judged by layout, since the synthesis may take the clock as out of reach
+
+The power goal of 110.3 mW is 1.1's energy per cycle at 645 ps. From 1.2's 97.2 mW, the dropped gates add about 4.4 mW
+and the faster clock 5%, about 107 mW before the extra SLVT cells.

@@ -66,9 +66,14 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# Read the constraints again so that the port budgets count from the mean clock arrival of the built tree
+# Read the constraints again so that the port budgets count from the mean clock arrival of the built tree. The flow
+# has unset SDC_FILE by now, so a release with constraints of its own names them in REPAIR_SDC.
 set ::clock_tree_built 1
-read_sdc $::env(DESIGN_DIR)/../constraints/coypu_rcb_flow.sdc
+if {[info exists ::env(REPAIR_SDC)]} {
+  read_sdc $::env(REPAIR_SDC)
+} else {
+  read_sdc $::env(DESIGN_DIR)/../constraints/coypu_rcb_flow.sdc
+}
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize

@@ -70,9 +70,10 @@ lowpower-signoff: lowpower-views lowpower-checks
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Power by group and kind from the flow's power report, on the routed database with a sign-off run's typical
-# parasitics and workload activity, set beside that run's figures: $(call power_report_run,SIGNOFF_RUN,OUT,DATABASE)
+# parasitics and workload activity, set beside that run's figures, with the func mode at 678 ps unless SDC names
+# another: $(call power_report_run,SIGNOFF_RUN,OUT,DATABASE[,SDC])
 power_report_run = mkdir -p $(2) && env LAYOUT_DB=$(3) POWER_SPEF=$(1)/parasitics/TT.spef \
-  POWER_SDC=constraints/$(DESIGN)_func.sdc POWER_ACTIVITY=$(1)/activity/activity.tcl POWER_REPORT=$(2)/power.rpt \
+  POWER_SDC=$(or $(4),constraints/$(DESIGN)_func.sdc) POWER_ACTIVITY=$(1)/activity/activity.tcl POWER_REPORT=$(2)/power.rpt \
   POWER_LIBS='$(strip $(call corner_libs,TT))' $(call run_layout,flow/power_report.tcl,$(2)/power.log) && \
   $(PYTHON) scripts/power_breakdown.py $(2)/power.tsv --signoff $(1)/report.json --limits signoff/$(DESIGN).limits.toml
 
@@ -86,8 +87,8 @@ lowpower-power: $(LOWPOWER)/6_final.odb
 	@$(call power_report_run,$(LOWPOWER_SIGNOFF_RUN),$(LOWPOWER)/power,$<)
 
 # Clock arrival over the flops of each equalizer tap and over the port registers, at SS on the flow's parasitics:
-# $(call clock_spread_run,DATABASE,SPEF,OUT)
-clock_spread_run = mkdir -p $(dir $(3)) && env LAYOUT_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
+# $(call clock_spread_run,DATABASE,SPEF,OUT[,SDC])
+clock_spread_run = mkdir -p $(dir $(3)) && env LAYOUT_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(or $(4),constraints/$(DESIGN)_func.sdc) \
   CLOCK_REPORT=$(3) CLOCK_LIBS='$(strip $(call corner_libs,SS))' $(call run_layout,flow/clock_spread.tcl,$(3).log) && \
   $(PYTHON) scripts/clock_spread.py $(3)
 

@@ -43,12 +43,22 @@ set hold_routed [worst_slack -min -corner fast]
 set hold_floor [expr {min($hold_margin, $hold_routed)}]
 set faster {R L L SL}
 set quickened 0
+# Where asked, the capture flop of each such path moves down too, which shortens its setup time
+set quicken_endpoints [expr {[info exists ::env(POWER_QUICKEN_ENDPOINTS)] && $::env(POWER_QUICKEN_ENDPOINTS)}]
 for {set round 1} {$round <= 5 && [worst_slack -max -corner slow] < $setup_margin} {incr round} {
   set changed_now {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    if {$quicken_endpoints} {
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$endpoint ne "NULL" && $endpoint ne "" && [string match SDFH* [[[$endpoint getInst] getMaster] getName]]} {
+        set flop_output [[$endpoint getInst] findITerm QN]
+        if {$flop_output ne "NULL"} { lappend pins [sta::db_to_sta_pin $flop_output] }
+      }
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set name [$inst getName]
@@ -83,6 +93,13 @@ for {set round 1} {$round <= 5 && [worst_slack -max -corner slow] < $setup_margi
 if {$quickened} {
   puts "power: $quickened cells to a lower threshold took setup from [format %.1f $setup_routed] to\
     [format %.1f [worst_slack -max -corner slow]] ps at SS"
+}
+
+# Where asked, skew the clock of the worst path by the threshold of a leaf buffer of the tree: a slower capture leaf
+# or a faster launch leaf, kept only where the worst setup slack gains and hold keeps its floor. Leaves of the port
+# registers keep theirs, since sign-off holds those registers to the mean arrival.
+if {[info exists ::env(POWER_CLOCK_SKEW)] && $::env(POWER_CLOCK_SKEW)} {
+  source [file join [file dirname [info script]] skew.tcl]
 }
 
 # Move cells to higher thresholds in place, which leaves every wire as routed

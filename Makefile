@@ -137,19 +137,20 @@ SIGNOFF_CORES ?= 8
 function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# Continuous integration, on release 1.2: its function with coverage and mutants, the testbench across the TAPS range,
+# Continuous integration, on release 1.3: its function with coverage and mutants, the testbench across the TAPS range,
 # the full flow through routing, recovery and GDS, the early sign-off and every own check of the layout. The rebuilds
-# of releases 1.0 and 1.1 run in make signoff.
-ci: lowpower-function overrange-bench-range lowpower-gds lowpower-checks
+# of releases 1.0, 1.1 and 1.2 run in make signoff.
+ci: fast-function overrange-bench-range fast-gds fast-checks
 
-# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO and release 1.2, each after its views and
-# own checks
+# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO, release 1.2 and release 1.3, each after
+# its views and own checks
 SIGNOFF_FLAGS ?=
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv bench-range overrange-views overrange-checks \
-  lowpower-views lowpower-checks
+  lowpower-views lowpower-checks fast-views fast-checks fast-design
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(OVERRANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -244,3 +245,4 @@ include checks.mk
 # Release 1.1 ECO on the routed 1.0 layout, its views, further checks and sign-off
 include eco/eco.mk eco/views.mk eco/checks.mk
 include lowpower/flow.mk lowpower/views.mk lowpower/checks.mk
+include fast/flow.mk fast/checks.mk fast/views.mk

@@ -57,7 +57,14 @@ fast-equiv: $(FAST)/synth.v $(FAST)/6_final.v
 	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(FAST)/6_final.v,$(FAST)/equiv/final,\
 	  --stages $(FAST)/reports/stages --scan))
 
-fast-checks: fast-early fast-check-floorplan fast-check-flow fast-check-scan fast-check-cells fast-equiv
+# Every rebuild must give the routed DEF of the release bit for bit
+FAST_DEF_SUM ?= eco/release_1.3.md5
+.PHONY: fast-check-def
+fast-check-def: $(FAST)/final.def
+	@echo "fast-check-def: $< against $(FAST_DEF_SUM)"
+	@md5sum --check --strict $(FAST_DEF_SUM) || { echo "fast-check-def: FAIL: $< is not the released layout"; exit 1; }
+
+fast-checks: fast-early fast-check-floorplan fast-check-flow fast-check-scan fast-check-cells fast-equiv fast-check-def
 
 # Model, cases and reset runs of the patched copy, and sign-off of its RTL and testbench with coverage and mutants
 fast-function: $(FAST)/design.json overrange-four-state

@@ -67,6 +67,11 @@ $(FAST_VIEWS)/$(DESIGN)_%_ff.lib: $(FAST_VIEW_DB) $(FAST_VIEWS)/view_%.sdc flow/
 	@$(call fast_stamp,$@)
 	@grep -h "^views: " $@.liberty.log
 
+# Port timing of the views against the last sign-off run, for the integration notes
+.PHONY: fast-port-timing
+fast-port-timing: $(FAST_VIEWS)/$(DESIGN)_func_ss.lib $(FAST_VIEWS)/$(DESIGN)_func_ff.lib $(FAST_VIEWS)/$(DESIGN)_func.sdc
+	$(PYTHON) scripts/port_timing.py --views $(FAST_VIEWS) --signoff $(FAST_SIGNOFF_RUN)/timing --views-by-mode
+
 # Copy the abstract and the four timing views into their committed folder
 fast-views-update: $(FAST_VIEWS)/$(DESIGN).lef $(FAST_LIBERTY)
 	@mkdir -p $(FAST_COMMITTED)

@@ -317,12 +317,15 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the sign-off timing reports (timing/)")
     parser.add_argument("--design", default="coypu_rcb")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--views-by-mode", action="store_true",
+                        help="the timing views are named by mode and corner, as from release 1.1 on")
     parser.add_argument("--transition", type=float, default=20.0, help="clock and data transition at the pins, ps")
     arguments = parser.parse_args()
 
     views = {}
     for corner in CORNERS:
-        path = os.path.join(arguments.views, f"{arguments.design}_{corner.lower()}.lib")
+        name = f"{arguments.design}_{arguments.mode}" if arguments.views_by_mode else arguments.design
+        path = os.path.join(arguments.views, f"{name}_{corner.lower()}.lib")
         say(f"reading {path}")
         views[corner] = TimingView(path)
     sdc = os.path.join(arguments.views, f"{arguments.design}_{arguments.mode}.sdc")

@@ -324,3 +324,42 @@ Plan
 
 The power goal of 110.3 mW is 1.1's energy per cycle at 645 ps. From 1.2's 97.2 mW, the dropped gates add about 4.4 mW
 and the faster clock 5%, about 107 mW before the extra SLVT cells.
+
+What the levers gave
+~~~~~~~~~~~~~~~~~~~~
+
+Three attempts closed the block (runs r24 and r25), timed by the flow at SS on its extraction before the recovery stage
+unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Given
+   * - Synthesis at 645 ps
+     - a loss: the synthesis took the clock as out of reach and built a smaller netlist (70,076 against 74,180 cells)
+       that routed 14 ps worse (-12.8 against +1.3 ps), so 1.3 keeps the synthesis of 1.2 at 678 ps
+   * - Repair after the tree and global routing at 645 ps
+     - from -16.3 to +1.3 ps, once the tree hook read the 645 ps constraints (it had read those of 1.0 by a fixed path)
+   * - Capture flops and cells of late paths to lower thresholds on the routed layout
+     - +1.3 to +7.1 ps on the LVT tree
+   * - Clock leaves by threshold
+     - +7.1 to +10.6 ps, two interpolator leaves one threshold slower; the tap leaves would have given 13.5 ps but
+       took hold at FF to 5.0 ps
+   * - SLVT clock tree, with the hold repair at 20 ps
+     - +17.2 ps routed against -2.0 ps for the LVT tree with the same hold margin, and +15.0 ps after the recovery
+       (sign-off: +15.9 ps)
+   * - Data clock gates cut to 19 groups
+     - the enables and late launches of the other 161 groups off the paths, and 108.95 mW in sign-off against the goal
+       of 110.3 mW
+   * - Clones from placed timing
+     - 318 clones of 266 registers against 341 of 299 in 1.2
+   * - Regions, bounds and pin-side buffers
+     - not used
+
+The SLVT tree gives the most, because the 5% derates act on the clock paths that a launch and a capture flop do not
+share. The mean arrival at the registers fell from 289.5 to 248.7 ps at SS in sign-off, and the routed slack rose by
+19 ps. The tap multiplier leaves that ``flow/lowpower/cts.tcl`` places stay LVT ``BUFx8``, so the flops of a
+multiplier are clocked about 10 to 30 ps after the rest of their tap, and a tap's flops spread 19 to 33 ps (``make
+fast-clock-spread``); no path through a tap is among the worst at sign-off. The placed cells fill 63.2% of the free rows
+at the kept outline, within the specification's 62 +- 2%, since 161 of the data gates are gone.

@@ -8,9 +8,10 @@ level. The ports are described in :doc:`interface` and the physical plan in :doc
 Views
 -----
 
-``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``, and
-``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``, and ``make
-lowpower-views`` those of release 1.2 into ``build/lowpower/views/``:
+``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``,
+``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``, ``make
+lowpower-views`` those of release 1.2 into ``build/lowpower/views/``, and ``make fast-views`` those of release 1.3
+into ``build/fast/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +23,9 @@ lowpower-views`` those of release 1.2 into ``build/lowpower/views/``:
    * - Abstract
      - ``coypu_rcb.lef``
    * - Timing, slow corner (SS, 0.63 V, 100 C)
-     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1 and 1.2)
+     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1 to 1.3)
    * - Timing, fast corner (FF)
-     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1 and 1.2)
+     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1 to 1.3)
    * - Netlist
      - ``coypu_rcb.v``
    * - Parasitics
@@ -45,8 +46,9 @@ the delivered netlist and parasitics. The view fails on any warning or error whi
 matches nothing, and on any worst slack at SS or FF that differs from that of the source constraints on the layout.
 
 The abstract and the timing views are also kept under version control, those of 1.0 in ``views/``, those of 1.1 in
-``views/overrange/`` and those of 1.2 in ``views/lowpower/``. ``make views-update``, ``make overrange-views-update`` and
-``make lowpower-views-update`` copy them there from the build, and sign-off compares a clean rebuild with them, so run
+``views/overrange/``, those of 1.2 in ``views/lowpower/`` and those of 1.3 in ``views/fast/``. ``make views-update``,
+``make overrange-views-update``, ``make lowpower-views-update`` and ``make fast-views-update`` copy them there from the
+build, and sign-off compares a clean rebuild with them, so run
 them whenever a layout changes.
 
 Changes from release 1.0 to 1.1
@@ -106,6 +108,69 @@ level without a change to your floorplan or wiring.
        instances: clock network 6.96 against 8.15 mW, registers 18.86 against 24.97 mW, logic 16.43 against 16.85 mW,
        SRAMs 54.97 mW in both
 
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 is the 1.55 GHz speed grade: the function of 1.1 and 1.2, closed with ``clk`` at 645 ps inside the same
+outline and pins, so it takes the place of 1.2 at the top level with a new clock and new timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Clock
+     - ``clk`` at 645 ps (1.55 GHz) in func, against 678 ps. The shift mode and ``ring_clk`` are unchanged, and the
+       bound on the reset pins is 645 ps in both modes. The port budgets stay 270, 340 and 305 ps, so they take a
+       larger share of the period
+   * - Pins and abstract
+     - None. The 1.3 LEF equals that of 1.2 line for line but for its first comment line, and sign-off's frozen check
+       holds the die, pin shapes, pin order, ports and the M8 and M9 mesh to the routed 1.2 layout
+   * - Registers and function
+     - None. The RTL is that of 1.1, cycle for cycle, with a latency of 14 cycles
+   * - Timing views
+     - ``views/fast/``, a view of each mode at SS and FF, with the pins and arcs of 1.2 and new values. The clock tree
+       is built of SLVT buffers, so the views give the mean clock arrival at the registers of ``clk`` as 240.0 ps at SS
+       and 149.6 ps at FF, against 281.9 and 162.1 ps for 1.2 (sign-off at SS: 248.7 ps against 289.5 ps). Balance
+       your tree to the insertion delay of the 1.3 views
+   * - Netlist and layout
+     - A new placement of the 1.2 netlist: 86,289 standard cells placed, 318 clones of 266 registers, 19 of the 180
+       data clock gates of 1.2 (over 346 flops), and 17.6% of the cells in SLVT
+   * - Scan
+     - Eight chains of 1,673 to 1,674 flops in a new order, so new patterns are needed
+   * - Power
+     - 108.95 mW on the workload against 97.2 mW for 1.2 and 104.9 mW for 1.1 at 678 ps (estimates, r26). Per
+       cycle that is 70.3 pJ against 65.9 pJ for 1.2 and 71.1 pJ for 1.1. The clock network takes 8.41 mW,
+       the registers 25.53 mW, the logic 18.08 mW and the SRAMs 56.93 mW
+   * - IR drop
+     - 1.69% on VDD and 1.90% on VSS with ideal supplies on the M9 pins (r26), which leaves 1.31% and 1.10% for the top
+       level's grid
+
+The port timing of 1.3 at 645 ps, read as for 1.0 below from the 1.3 views and the sign-off run of r26 (``make
+fast-port-timing``), in ps:
+
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+Ports             Check  Pin, fF  Liberty, SS  Margin, SS  Sign-off, SS  Liberty, FF  Margin, FF  Sign-off, FF
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+Subband inputs    setup  0.9      -31.4        141.8       126.7         -46.3        248.1       241.9
+Subband inputs    hold   0.9      160.1        76.5        60.1          114.7        30.6        17.9
+Reference inputs  setup  0.8      -30.9        71.4        56.0          -45.2        176.9       169.8
+Reference inputs  hold   0.8      151.3        85.3        69.2          111.9        33.4        20.6
+Sample outputs    setup  0.7      441.5        123.1       118.7         242.7        230.6       228.8
+Sample outputs    hold   0.7      387.1        134.5       131.2         221.5        60.2        59.5
+Ring inputs       setup  1.8      537.1        4367.7      4380.5        245.0        4685.3      4693.1
+Ring inputs       hold   1.8      -6.8         74.0        63.1          8.5          33.2        24.7
+Ring outputs      setup  0.6      349.5        4705.8      4697.1        169.6        4860.1      4856.1
+Ring outputs      hold   0.6      280.5        197.3       185.2         149.0        91.3        85.6
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+
+========  =========  ============  ========  =========  ============  ========
+Clock     Least, SS  Greatest, SS  Mean, SS  Least, FF  Greatest, FF  Mean, FF
+========  =========  ============  ========  =========  ============  ========
+clk       225.1      275.8         244.6     140.2      172.9         153.3
+ring_clk  70.5       78.0          75.2      46.5       51.7          49.7
+========  =========  ============  ========  =========  ============  ========
+
 Placement
 ---------
 
@@ -121,14 +186,16 @@ VDD and VSS are pins on the M9 straps of the block's mesh. Feed every M9 strap f
 limit of 3% of the supply is shared between the levels, because their drops add. With ideal supplies on its M9 pins the
 block drops 1.63% on VDD and 1.83% on VSS in releases 1.0 and 1.1 (r10, an estimate on the SRAMs' stated powers), so
 the top level's grid may add at most 1.37% and 1.17% at the block's pins. Release 1.2 drops 1.46% and 1.88% (r21), which
-leaves 1.12% on VSS for the top level's grid.
+leaves 1.12% on VSS for the top level's grid, and release 1.3 drops 1.69% and 1.90% (r26), which leaves 1.31% on VDD
+and 1.10% on VSS.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.475 GHz in func and 100 MHz in shift. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk`` in func.
-In shift the tester drives both clocks in phase. The port budgets count from the mean clock arrival at the port registers,
-so the top must balance its clock to the block's insertion delay, which the timing views give.
+``clk`` runs at 1.475 GHz in func (1.55 GHz in release 1.3) and 100 MHz in shift. ``ring_clk`` runs at 100 MHz and is
+asynchronous to ``clk`` in func. In shift the tester drives both clocks in phase. The port budgets count from the mean
+clock arrival at the port registers, so the top must balance its clock to the block's insertion delay, which the timing
+views give.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pin and synchronized inside, so a reset must last at least three edges
 of its clock, with the clock running. Each can be asserted alone (see :doc:`specification`).
@@ -196,7 +263,8 @@ Hand-off margins
 The chip times the four instances flat, and hold inside a block reads a few ps worse there than alone. The block is
 therefore handed off with at least +10 ps of setup at SS and +8 ps of hold at FF in its own sign-off, in both modes. The
 layout of r10 (1.0) has +12.0 ps of setup at SS and +12.0 ps of hold at FF in func and in shift, and the ECO'd layout of
-release 1.1 has +12.0 ps and +12.2 ps.
+release 1.1 has +12.0 ps and +12.2 ps. Release 1.3 has +15.9 ps of setup at SS in func and +16.0 ps of hold at FF in
+both modes at 645 ps (r26).
 
 Register ring
 -------------

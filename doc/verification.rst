@@ -134,6 +134,15 @@ internal enable such as the log macro's. Each mutant was also planted in a copy 
      - It loads the same word on the other ``TAPS`` - 1 cycles of the transfer, so only power changes. One mutant run
        set it aside as such, and the later ones left its proof undecided, which counts as a survivor
 
+The testbench's ring-timed runs depend on the ratio of the core period to the 10 ns ring period. Three of them place a
+ring header by stretching one ring period with at least 15 ns of lead, or step a command through the 16 phases of the
+strobe by whole ring periods, and stop with an error of their own (``testbench: ring header placed ... late``,
+``testbench: not every phase of the strobe was commanded``) where a ring period spans nearly a whole or half number of
+core cycles. At 645 ps, the clock of release 1.3, capture_phase, overrange_reset and overrange_meeting fail this way on
+the RTL and both netlists (r26); they pass at 640, 644, 646, 660, 678 and 690 ps, fail together at 643, 645.2 and 647
+ps, and capture_phase alone fails at 650, 670 and 720 ps. The testbench and the patch that carries its 1.1 version are
+locked, so release 1.3 lists these runs and the checks that depend on them in ``tb/pending``.
+
 Planted faults
 --------------
 
@@ -386,6 +395,39 @@ Three more scripts serve the power and clock work of the release. Each failed on
      - Stops the flow when the threshold changes leave setup or hold under their margins, add a slew or capacitance
        fault, or take the wires off a net
      - a recovery that also changed drive strengths before routing, which left setup at -2.6 ps
+
+Release 1.3 layout
+------------------
+
+Release 1.3 lays out the same patched copy at 645 ps, so its RTL, testbench, cases and planted faults are again those
+of 1.1. ``make fast-function`` runs the copy's model and case checks, its reset runs in four states, and the sign-off
+of its RTL and testbench with coverage and mutants under ``signoff/coypu_rcb_fast.toml``, whose design description
+(``build/fast/design.json``, written by ``scripts/design_clock.py``) gives the core clock at 645 ps. ``make
+fast-checks`` runs the own checks of the table above on the 1.3 layout, with the floorplan reported against the kept
+outline of 1.2, the flow results timed with the constraints at 645 ps, and the equivalence of the synthesized and
+routed netlists with the patched RTL. The 19 data clock gate groups that 1.3 keeps are read as in 1.2.
+
+The recovery stage of 1.3 moves capture flops and clock leaves by threshold (``flow/lowpower/power.tcl`` and
+``flow/lowpower/skew.tcl``). Each change is timed at SS for setup and at FF for hold before it is kept, and the stage
+still stops the flow when its end result lies under the margins. Three scripts are new in this release. Each failed
+once on a planted bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it gives
+     - Bad input that failed it
+   * - ``make fast-budget`` (``scripts/setup_budget.py``)
+     - The endpoints of a routed layout under the 10 ps bar at 645 ps, by unit and path class, with the clock, cell and
+       wire parts of the worst paths
+     - a report whose last path stops before its slack
+   * - ``make fast-gating-keep`` (``scripts/gating_keep.py``)
+     - The data gate groups of 1.2 whose gate and flops keep the bar in a budget report
+     - an empty report
+   * - ``scripts/design_clock.py``
+     - The design description of the patched copy with the core clock at 645 ps
+     - a clock port that the description does not have
 
 Sign-off
 --------

@@ -241,3 +241,46 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 88,660 placed (1.2)
      - 27,958 (die)
      - r22_release_1_2.rst
+   * - r23
+     - release 1.3, setup budget of the routed 1.2 layout at 645 ps, no layout
+     - -18.0 (flow)
+     - -30.3 (flow)
+     - 
+     - 
+     - 
+     - 88,660 placed (1.2)
+     - 27,958 (die)
+     - r23_fast_budget.rst
+   * - r24
+     - release 1.3, attempt 1: first layouts at 645 ps, netlists synthesized at 645 and 678 ps, repair after the tree
+       first at 678 ps, then at 645 ps
+     - -12.8 and +1.3 (flow, routed)
+     - -4.9 and 0 (flow, first pass -4.9 and -2.4)
+     - +9.3 (flow, FF)
+     - 
+     - 0
+     - 70,076 and 74,180 synthesized
+     - 27,958 (die)
+     - r24_fast_first_layouts.rst
+   * - r25
+     - release 1.3, attempts 2 and 3: capture flops and clock leaves by threshold on an LVT tree, then an SLVT clock
+       tree, through recovery
+     - +10.9 (LVT tree), +15.0 (SLVT tree, flow)
+     - 0
+     - +9.3, +10.4 (flow, FF)
+     - 68 tracks at global route
+     - 0
+     - 74,170 synthesized, 86,289 placed
+     - 27,958 (die)
+     - r25_fast_clock_levers.rst
+   * - r26
+     - whole sign-off of release 1.3 (layout of r25 at 8 threads): SIGNOFF FAIL, every layout check passed, three
+       bench runs fail at 645 ps on the locked testbench's own scheduling, no record row yet
+     - +15.9
+     - 0
+     - +16.0
+     - 68 tracks at global route
+     - 0
+     - 74,170 synthesized, 86,289 placed
+     - 27,958 (die)
+     - r26_fast_signoff.rst

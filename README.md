@@ -1,30 +1,57 @@
 # COYPU-RCB
 
 COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband oscilloscope digitizer, built as one flat
-ASAP7 hard macro at 1.475 GHz. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a
-complex equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit
-output samples a cycle (5.9 GS/s). An update engine trains the equalizer taps by exact normalized LMS over captured records,
-one update per reference sample. Release 1.2 holds about 88,700 placed cells and ten SRAM macros, and the digitizer ASIC
-carries four instances on one register ring.
+ASAP7 hard macro. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a complex
+equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit output
+samples a cycle. An update engine trains the equalizer taps by exact normalized LMS over captured records, one update per
+reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and release 1.3 is the 1.55 GHz speed grade (645 ps).
+Release 1.3 holds about 86,300 placed cells and ten SRAM macros, and the digitizer ASIC carries four instances on one
+register ring.
 
-![Placed cells of coypu_rcb release 1.2 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_lowpower.png)
+![Placed cells of coypu_rcb release 1.3 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_fast.png)
 
-Release 1.2 lays the function of release 1.1 out afresh inside the same outline, pins and supply mesh, so it replaces 1.1
-at the top level without a change. Its flow (`flow/lowpower.mk`, `lowpower/`) fixes the pins from the 1.1 abstract before
-placement, gates the clocks of 2,937 seldom-changing flops by their own data, clones registers from placed timing after
-the pins are placed, gives each multiplier of each equalizer tap its own leaf of the clock tree, and raises the threshold
-of every cell that has setup slack to spare on the routed wires. Its whole sign-off (r21) ended "SIGNOFF PASS
-coypu_rcb_lowpower: 31 passed; not applicable: antenna, levels, record", at 97.2 mW on the workload against the goal of
-99.6 mW and 104.9 mW for 1.1.
+Release 1.3 lays the function of release 1.1 out afresh at 645 ps inside the outline, pins and supply mesh of release
+1.2, so the top level changes only its clock and timing views. Its flow (`flow/fast.mk`, `fast/`) keeps the netlist of
+1.2, builds the clock tree of SLVT buffers, repairs at 645 ps, keeps 19 of the 180 data clock gates of 1.2, and on the
+routed layout lowers the threshold of capture flops and clock leaves on late paths before it recovers power.
 
-**Release 1.2 is commit e63f280.** From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt the three
-releases, each routed DEF bit for bit its released one, and ended (r22):
+**Release 1.3 is not signed off.** Every layout check of its whole sign-off passes at 645 ps, with +15.9 ps of setup
+and 108.95 mW (r26, r27), but three of the fifteen runs of the locked testbench fail at 645 ps on the testbench's own
+scheduling of ring headers, so bench, coverage, mutants, gate-level runs and one planted fault stand in `tb/pending`
+and the verdict is SIGNOFF OPEN:
 
-    SIGNOFF PASS coypu_rcb: 31 passed; not applicable: frozen, antenna, levels
-    SIGNOFF PASS coypu_rcb_overrange: 32 passed; not applicable: antenna, levels
-    SIGNOFF PASS coypu_rcb_lowpower: 32 passed; not applicable: antenna, levels
+    SIGNOFF OPEN coypu_rcb_fast: 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels
 
-Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
+The same three runs pass at 640, 644, 646 and 678 ps and fail at 643 and 647 ps (r26), and the RTL is that of 1.1, which
+the equivalence checker proves for both netlists; only a change to the locked testbench can close them.
+Release 1.2 (commit e63f280), release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
+
+## Targets and results of release 1.3 (runs r26 and r27)
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +15.9 ps (func SS), +551.6 ps (shift SS) | r26, sign-off |
+| Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +16.0 ps (FF, both modes), +24.8 ps (TT), +31.0 ps (SS) | r26, sign-off |
+| Power on the workload | at most 110.3 mW (1.1's energy per cycle at 645 ps) | 108.95 mW, estimate: clock network 8.41, registers 25.53, logic 18.08, SRAMs 56.93 mW | r26, sign-off |
+| Testbench at 645 ps | every run passes | 12 of 15 runs pass; the three that fail stop on the testbench's own ring scheduling (open) | r26, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r26, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r26, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r26, testbench in sign-off |
+| Static IR drop | 3% per rail | 1.69% VDD, 1.90% VSS (estimate) | r26, sign-off |
+| SLVT cells | at most 32% | 17.6% | r26, own check |
+| Register fanout after placement | at most 24 | 24 | r26, own check |
+| Clones | from placed timing | 318 clones of 266 registers | r26, cloning report |
+| Tap and port clocks | reported | taps spread 19 to 33 ps, each multiplier 0.8 to 4.4 ps; port registers within 4.7 ps of the mean arrival at SS | r26, own check and sign-off |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.2 | r26, sign-off |
+| Utilization of the free rows | 62% | 63.2% placed, reported at the kept outline of 1.2 | r26, own check |
+| Frozen 1.2 layout | pins, pin order, outline, ports, V7 to M9 | unchanged; the LEF equals 1.2's but for its first line | r26, sign-off |
+| Scan chains | 8, lengths within 10% | 1,673 to 1,674 flops, all shift in simulation | r26, own check |
+| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r26, own check and sign-off |
+| Router violations, DRC, LVS | none | none | r26, sign-off |
+| Planted faults caught | all | 22 of 23 (open: the one that only a failing run catches) | r26, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized, 86,289 placed | r26, sign-off |
+
+Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 ## Targets and results of release 1.2 (commit e63f280, runs r21 and r22)
 
@@ -56,6 +83,23 @@ Release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 ## What is closed and open
+
+Release 1.3 closes timing at 645 ps after three attempts (r24, r25): the synthesis of 1.2 routed 14 ps better than one
+at 645 ps, which takes the clock as out of reach; the repair after the tree had read the constraints of 1.0 by a fixed
+path until the hook took those of the release; the capture flops and clock leaves of late paths moved by threshold gave
++10.9 ps on an LVT tree; and the SLVT clock tree gave +17.2 ps routed, since the derates of the unshared clock stages
+shrink with its insertion delay. The power goal is met with 1.4 mW to spare, and the utilization is back within the
+specification's band.
+
+What 1.3 leaves open or trades:
+
+- The locked testbench fails three runs at 645 ps (capture_phase, overrange_reset, overrange_meeting) on its own
+  errors: it places ring headers by stretching a 10 ns ring period and steps commands through the strobe phases by
+  ring periods, which stall where a ring period spans nearly 15.5 core cycles. Coverage and mutants cannot run while a
+  run fails, the gate-level runs fail alike, and one planted fault is caught only by one of these runs. These five
+  items stand in `tb/pending`, so 1.3 is not signed off and `signoff run --release` fails on it.
+- The tap multiplier leaves stay LVT while the rest of the tree is SLVT, so a tap's flops spread up to 33 ps.
+- The clock network draws 8.41 mW against 6.96 mW in 1.2, with 161 data gates dropped and SLVT buffers.
 
 Release 1.2 closes the two open points of 1.0 and 1.1 and meets its power goal. The cloning stage runs after the global
 placement that sees the pins, and chooses registers by their placed slack as well as by the 24-load rule. Inside an
@@ -91,8 +135,8 @@ command cover is in `doc/verification.rst`.
 
 Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
 `logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
-cells. For release 1.2 (r21) these are 74,170, 74,072 and 88,660, for release 1.1 (r15) 74,170, 74,072 and 83,441, and
-for release 1.0 (r10 and r11) 73,311, 73,238 and 82,945.
+cells. For release 1.3 (r26) these are 74,170, 74,072 and 86,289, for release 1.2 (r21) 74,170, 74,072 and 88,660, for
+release 1.1 (r15) 74,170, 74,072 and 83,441, and for release 1.0 (r10 and r11) 73,311, 73,238 and 82,945.
 
 ## Using the repository
 
@@ -102,11 +146,18 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, on release 1.2: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants, testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0 and 1.1 run in `make signoff` |
+| `make ci` | The test command, on release 1.3: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps (open items in `tb/pending`), testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0, 1.1 and 1.2 run in `make signoff` |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
-| `make signoff` | The whole sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off of releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make fast-gds` | Release 1.3: the netlist of 1.2 laid out at 645 ps with the pins of 1.2, an SLVT clock tree, threshold steps and recovery, and GDS in `build/fast/` |
+| `make fast-views` | Release 1.3 hand-off views, as for 1.2 (`fast-views-update` copies the LEF and Liberty into `views/fast/`) |
+| `make fast-checks` | Own checks of the 1.3 layout: early sign-off, floorplan, flow results at 645 ps, scan shift, cell mix and fanout, clone list, equivalence, and the rebuilt DEF against the released one (`fast-check-def`) |
+| `make fast-function` | Sign-off of the patched RTL and testbench at 645 ps with coverage and mutants |
+| `make fast-budget` | The setup budget at 645 ps of a routed layout (1.2 unless `BUDGET_LAYOUT` names another), by unit and path class |
+| `make fast-gating-keep` | The data gate groups of 1.2 that keep the bar at 645 ps (`flow/fast/gating.txt`, made once from the budget of r23) |
+| `make fast-power`, `make fast-clock-spread`, `make fast-clone-paths`, `make fast-port-timing` | Power by group and kind, clock arrival over the taps and port registers, paths through clones, and port timing of the views, for release 1.3 at 645 ps |
 | `make lowpower-gds` | Release 1.2: synthesis of the patched copy, the flow with the pins of 1.1, threshold recovery and GDS in `build/lowpower/` |
 | `make lowpower-views` | Release 1.2 hand-off views, as for 1.1 (`lowpower-views-update` copies the LEF and Liberty into `views/lowpower/`) |
 | `make lowpower-checks` | Own checks of the 1.2 layout: early sign-off, floorplan, flow results, scan shift, cell mix and fanout, clone list, equivalence, and the rebuilt DEF against the released one (`lowpower-check-def`) |
@@ -118,7 +169,7 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 | `make overrange-views` | Release 1.1 hand-off views: GDS, LEF, netlist, SPEF, SDC of each mode and Liberty of each mode at SS and FF (`overrange-views-update` copies the LEF and Liberty into `views/overrange/`) |
 | `make overrange-checks` | Own checks of the ECO'd layout: flow results, scan shift, cell mix and fanout, floorplan, equivalence with the patched RTL, four-state run, and the rebuilt 1.0 DEF against r10's (`check-release-def`) |
 | `make overrange-pictures` | The picture of the 1.1 layout with the ECO's cells ringed |
-| `make clone-list`, `make lowpower-clone-list` | Write the registers that the layout cloned into `signoff/coypu_rcb.clones.toml` and `signoff/coypu_rcb_lowpower.clones.toml` |
+| `make clone-list`, `make lowpower-clone-list`, `make fast-clone-list` | Write the registers that the layout cloned into `signoff/coypu_rcb.clones.toml`, `signoff/coypu_rcb_lowpower.clones.toml` and `signoff/coypu_rcb_fast.clones.toml` |
 | `make pictures` | The layout pictures by unit in `doc/` |
 | `make port-timing` | The timing views' port arcs against the last sign-off run, for `doc/integration.rst` |
 | `make model` | The reference model's self-check |
@@ -133,12 +184,13 @@ Each flow stage restarts only when the content of what it reads has changed. `bu
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models in `rtl/models/` |
 | `model/` | Bit-exact reference model in Python and its self-check |
 | `tb/`, `tests/` | Top-level testbench, the list of open items (`tb/pending`), its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
-| `constraints/` | SDC of the func and shift modes, and the flow's own SDC |
-| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/` |
+| `constraints/` | SDC of the func and shift modes, and the flow's own SDC, with those of release 1.3 at 645 ps named `coypu_rcb_fast_*` |
+| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/`, and those of release 1.3 in `flow/fast.mk` and `flow/fast/` |
 | `scripts/` | Own checks (floorplan, flow results, scan shift, cell mix and fanout, four-state run, TAPS range) and report helpers |
-| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/` and of 1.2 in `views/lowpower/` |
-| `eco/` | Release 1.1: the patch on the 1.0 sources, the ECO script and its make stages, views and checks |
+| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/`, of 1.2 in `views/lowpower/` and of 1.3 in `views/fast/` |
+| `eco/` | Release 1.1: the patch on the 1.0 sources, the ECO script and its make stages, views and checks, and the sums of every released routed DEF |
 | `lowpower/` | Release 1.2: its make stages, views, own checks and sign-off |
-| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO and of 1.2, the locked limits and the lists of cloned registers |
+| `fast/` | Release 1.3: its make stages, views, own checks, budget and sign-off |
+| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO, of 1.2 and of 1.3, the locked limits and the lists of cloned registers |
 | `tools/` | Everything that names a tool of the flow |
 | `runs/` | Run table and a record of each run that decided something |

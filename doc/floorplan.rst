@@ -361,5 +361,5 @@ The SLVT tree gives the most, because the 5% derates act on the clock paths that
 share. The mean arrival at the registers fell from 289.5 to 248.7 ps at SS in sign-off, and the routed slack rose by
 19 ps. The tap multiplier leaves that ``flow/lowpower/cts.tcl`` places stay LVT ``BUFx8``, so the flops of a
 multiplier are clocked about 10 to 30 ps after the rest of their tap, and a tap's flops spread 19 to 33 ps (``make
-fast-clock-spread``); no path through a tap is among the worst at sign-off. The placed cells fill 63.2% of the free rows
+fast-clock-spread``); none of the five worst func setup paths at SS in sign-off runs through a tap. The placed cells fill 63.2% of the free rows
 at the kept outline, within the specification's 62 +- 2%, since 161 of the data gates are gone.

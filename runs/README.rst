@@ -284,3 +284,13 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 86,289 placed
      - 27,958 (die)
      - r26_fast_signoff.rst
+   * - r27
+     - whole sign-off of release 1.3 with its five open items in tb/pending and --record: SIGNOFF OPEN, 26 passed
+     - +15.9
+     - 0
+     - +16.0
+     - 68 tracks at global route
+     - 0
+     - 74,170 synthesized, 86,289 placed
+     - 27,958 (die)
+     - r27_fast_signoff_record.rst

@@ -71,7 +71,7 @@ IR drop 1.69% on VDD and 1.90% on VSS (estimates).
 The testbench at 645 ps
 -----------------------
 
-Three of the fifteen bench runs fail on the RTL, and on the synthesized and the final netlist from every start, with the
+Three of the eleven bench runs fail on the RTL, and on the synthesized and the final netlist from every start, with the
 same error counts:
 
 .. code-block:: text
@@ -109,7 +109,7 @@ binary of this run gave, run by hand at other periods:
      - pass
      - pass
 
-The RTL is that of 1.1, which the equivalence checker proves for both netlists, and the other twelve runs pass with
+The RTL is that of 1.1, which the equivalence checker proves for both netlists, and the other eight runs pass with
 the latency of 14 cycles, an update every 13 cycles and a record trained in 1,697 cycles. Coverage and mutants cannot
 run while a bench run fails, and the planted fault ``interp_clipped_clear_wins`` is caught only by overrange_meeting.
 Since ``tb/`` and the patch that carries the 1.1 testbench are locked, these five items stand in ``tb/pending``.

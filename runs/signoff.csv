@@ -15,6 +15,22 @@ coypu_rcb,setup_slack_ns,0.011954
 coypu_rcb,synth_cells,73311
 coypu_rcb,timed_endpoints,67360
 coypu_rcb,wire_length_um,453999
+coypu_rcb_fast,bench_latency_cycles,14
+coypu_rcb_fast,bench_train_cycles,1697
+coypu_rcb_fast,bench_update_cycles,13
+coypu_rcb_fast,cell_area_um2,13209.6
+coypu_rcb_fast,core_area_um2,27373.7
+coypu_rcb_fast,die_area_um2,27958.6
+coypu_rcb_fast,excepted_endpoints,128
+coypu_rcb_fast,exceptions,13
+coypu_rcb_fast,hold_slack_ns,0.016031
+coypu_rcb_fast,max_delays_ns,0.645
+coypu_rcb_fast,period_ns,0.645
+coypu_rcb_fast,power_mw,108.95
+coypu_rcb_fast,setup_slack_ns,0.015899
+coypu_rcb_fast,synth_cells,74170
+coypu_rcb_fast,timed_endpoints,68390
+coypu_rcb_fast,wire_length_um,438681
 coypu_rcb_lowpower,bench_latency_cycles,14
 coypu_rcb_lowpower,bench_train_cycles,1697
 coypu_rcb_lowpower,bench_update_cycles,13

@@ -16,11 +16,11 @@ Release 1.3 lays the function of release 1.1 out afresh at 645 ps inside the out
 routed layout lowers the threshold of capture flops and clock leaves on late paths before it recovers power.
 
 **Release 1.3 is not signed off.** Every layout check of its whole sign-off passes at 645 ps, with +15.9 ps of setup
-and 108.95 mW (r26, r27), but three of the fifteen runs of the locked testbench fail at 645 ps on the testbench's own
+and 108.95 mW (r26, r27), but three of the eleven runs of the locked testbench fail at 645 ps on the testbench's own
 scheduling of ring headers, so bench, coverage, mutants, gate-level runs and one planted fault stand in `tb/pending`
 and the verdict is SIGNOFF OPEN:
 
-    SIGNOFF OPEN coypu_rcb_fast: 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels
+    SIGNOFF OPEN coypu_rcb_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels, record
 
 The same three runs pass at 640, 644, 646 and 678 ps and fail at 643 and 647 ps (r26), and the RTL is that of 1.1, which
 the equivalence checker proves for both netlists; only a change to the locked testbench can close them.
@@ -33,7 +33,7 @@ Release 1.2 (commit e63f280), release 1.1 (commit 0d20973) and release 1.0 (comm
 | Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +15.9 ps (func SS), +551.6 ps (shift SS) | r26, sign-off |
 | Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +16.0 ps (FF, both modes), +24.8 ps (TT), +31.0 ps (SS) | r26, sign-off |
 | Power on the workload | at most 110.3 mW (1.1's energy per cycle at 645 ps) | 108.95 mW, estimate: clock network 8.41, registers 25.53, logic 18.08, SRAMs 56.93 mW | r26, sign-off |
-| Testbench at 645 ps | every run passes | 12 of 15 runs pass; the three that fail stop on the testbench's own ring scheduling (open) | r26, sign-off |
+| Testbench at 645 ps | every run passes | 8 of 11 runs pass; the three that fail stop on the testbench's own ring scheduling (open) | r26, sign-off |
 | Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r26, testbench in sign-off |
 | Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r26, testbench in sign-off |
 | 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r26, testbench in sign-off |

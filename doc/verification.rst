@@ -450,6 +450,11 @@ coverage and mutant figures, every planted fault was caught, and the power goal 
 of all three releases from a clean checkout (``runs/r22_release_1_2.rst``) gave SIGNOFF PASS with ``--release`` on
 1.0, 1.1 and 1.2, each routed DEF bit for bit its released one.
 
+In the whole runs of release 1.3 at 645 ps (``runs/r26_fast_signoff.rst``, ``runs/r27_fast_signoff_record.rst``)
+every check of the layout passed, and eight of the eleven bench runs passed on the RTL and both netlists. The three
+runs of the known weakness above failed, so coverage and mutants could not run and one of the 23 planted faults went
+uncaught; these items stand in ``tb/pending`` and the verdict was SIGNOFF OPEN.
+
 What is not run
 ---------------
 

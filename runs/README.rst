@@ -294,3 +294,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 86,289 placed
      - 27,958 (die)
      - r27_fast_signoff_record.rst
+   * - r28
+     - release run of 1.0 to 1.3 from a clean checkout of 58fed77: SIGNOFF PASS on 1.0, 1.1 and 1.2 with --release,
+       SIGNOFF FAIL on 1.3 on its five open testbench items, all four DEFs bit for bit
+     - +12.0, +12.0, +13.1, +15.9
+     - 0
+     - +12.0, +12.2, +11.6, +16.0
+     - 
+     - 0
+     - 86,289 placed (1.3)
+     - 27,958 (die)
+     - r28_release_1_3.rst

@@ -24,9 +24,18 @@ and the verdict is SIGNOFF OPEN:
 
 The same three runs pass at 640, 644, 646 and 678 ps and fail at 643 and 647 ps (r26), and the RTL is that of 1.1, which
 the equivalence checker proves for both netlists; only a change to the locked testbench can close them.
-Release 1.2 (commit e63f280), release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
+Release 1.3 is commit 58fed77, not signed off. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt the four releases, each routed DEF bit for bit its released one, and ended (r28):
 
-## Targets and results of release 1.3 (runs r26 and r27)
+    SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF FAIL coypu_rcb_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, faults; not applicable: lock, antenna, levels
+
+The clone had no locked files beside it, and `signoff lock` passed in the work tree. Release 1.2 (commit e63f280),
+release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
+
+## Targets and results of release 1.3 (commit 58fed77, runs r26 to r28)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|

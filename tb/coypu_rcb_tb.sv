@@ -15,7 +15,6 @@ module coypu_rcb_tb;
   localparam int CANDIDATES = 128;
   string CASES = "tests/cases";
   localparam real RING_PERIOD = 10.0;
-  localparam real RING_OFFSET = 2.0;
   localparam real RESET_WINDOW = 80.0;
   localparam int RESPONSE_TIMEOUT = 256;
 
@@ -256,17 +255,40 @@ module coypu_rcb_tb;
   endfunction
 
   // Clocks
+  // Each clk edge is timed from time zero, not from the edge before it. A half period such as 322.5 ps rounds to
+  // the 1 ps precision on every edge otherwise, and the clock then runs at 646 ps where 645 ps was asked for.
   initial begin
     real half;
+    longint edges;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns / 2.0;
-    forever #(half) clk = ~clk;
+    edges = 0;
+    forever begin
+      edges++;
+      #(real'(edges) * half - $realtime) clk = ~clk;
+    end
   end
 
+  // Hold ring_clk high once for longer where a test places a ring header at a chosen time
+  real ring_offset_ns = 2.0;
+  real ring_stretch = 0.0;
+
   initial begin
-    #(RING_OFFSET);
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    void'($value$plusargs("ring_offset_ns=%f", ring_offset_ns));
+    #(ring_offset_ns);
+    forever begin
+      #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      if (ring_clk && ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
+    end
   end
+
+  // Time of every clk edge, and the mean period since the first
+  real edge_seen [0:MASK];
+  real first_edge_time = 0.0;
+  real period_seen = 0.0;
 
   // Core reset model: registers clear at edge e when rst_n was low at edge e - 3
   always @(posedge clk) begin
@@ -274,6 +296,9 @@ module coypu_rcb_tb;
     bit in_reset;
     cycle = cycle + 1;
     e = cycle;
+    edge_seen[at(e)] = $realtime;
+    if (e == 1) first_edge_time = $realtime;
+    else period_seen = ($realtime - first_edge_time) / real'(e - 1);
     rst_pin[at(e)] = rst_n;
     in_reset = e < 4 || !rst_pin[at(e - 3)];
     reset_at[at(e)] = in_reset;
@@ -1493,10 +1518,23 @@ module coypu_rcb_tb;
     wait_cycles(400);
   endtask
 
-  // Clock edge count at the next ring_clk rising edge
-  function automatic longint header_prediction();
-    return longint'(($realtime + RING_PERIOD / 2.0) / period_ns + 0.5);
+  // Time of clk edge c as seen, or ahead of the last edge seen by the mean period
+  function automatic real edge_time(longint c);
+    if (c <= cycle && c >= 1 && cycle - c < HISTORY) return edge_seen[at(c)];
+    if (cycle < 2) return (real'(c) - 0.5) * period_ns;
+    return edge_seen[at(cycle)] + real'(c - cycle) * period_seen;
   endfunction
+
+  // Place the next ring header at a chosen time by stretching one ring_clk period; returns at the falling edge
+  // ahead of it, where an aligned access starts
+  task automatic place_header(real target);
+    do @(negedge ring_clk);
+    while (target - $realtime >= 25.0);
+    if (target - $realtime < 15.0)
+      fail($sformatf("testbench: ring header placed %0.3f ns late", 15.0 - (target - $realtime)));
+    ring_stretch = target - $realtime - 15.0;
+    @(negedge ring_clk);
+  endtask
 
   // Captures commanded at every phase of the strobe, with REF_DELAY varied
   task automatic test_capture_phase();
@@ -1506,6 +1544,7 @@ module coypu_rcb_tb;
     logic [63:0] word;
     logic [15:0] ignored;
     longint header_cycle;
+    longint planned;
     longint answer_cycle;
     bit answered;
     logic [1:0] status;
@@ -1528,12 +1567,16 @@ module coypu_rcb_tb;
       delay = (5 * j + 3) % 16;
       set_ref_delay(delay);
 
-      // Send the command so that its header lands in the wanted cycle of the strobe period
-      do @(negedge ring_clk);
-      while ((header_prediction() + wanted - strobe_slot + 64) % 16 != 0);
+      // Place the command's header in the middle of a clk cycle of the wanted phase. A header that lands in
+      // another cycle is measured as it is, and the next capture tries the wanted phase again.
+      planned = cycle + 60;
+      planned += ((strobe_slot - wanted - planned) % 16 + 16) % 16;
+      place_header(edge_time(planned) + period_seen / 2.0);
       ring_access(1'b1, REG_COMMAND, COMMAND_CAPTURE, 1'b1, answered, status, ignored);
       if (!answered || status != RING_OK) fail($sformatf("capture %0d: command not performed", j));
       header_cycle = request_header_cycle;
+      if (header_cycle != planned)
+        note($sformatf("capture %0d: header taken at cycle %0d, planned for cycle %0d", j, header_cycle, planned));
       answer_cycle = response_cycle;
       wait_cycles(2100);
       wait_status(STATUS_RECORD_VALID, 1'b1, 20, "capture");

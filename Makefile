@@ -34,6 +34,12 @@ gds final: $(BUILD)/final.gds $(BUILD)/final.def
 
 # Stage stamps, which change only with the content of what each stage reads
 STAMP = @$(PYTHON) flow/stamp.py
+
+# A copy is written only when its content changes, through a new file and a rename, so that a stage that reads it is
+# not redone and a run that reads it never sees it rewritten: $(UPDATE_COPY) SOURCE TARGET, or
+# $(call update_into,FILES,FOLDER)
+UPDATE_COPY = $(PYTHON) flow/update_copy.py
+update_into = for file in $(1); do $(UPDATE_COPY) $$file $(2)/$$(basename $$file) || exit 1; done
 $(STAMPS)/synth.hash: FORCE
 	$(STAMP) none $@ $(RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC)
 $(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
@@ -59,8 +65,8 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 # Floorplan: netlist into the flow, die, keep-out, scan flops, macros, taps and grid
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	@mkdir -p $(RESULTS)
-	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	@$(UPDATE_COPY) $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	@$(UPDATE_COPY) $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # Placement: first placement, scan chains, pins, final placement and repair
@@ -80,10 +86,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	$(ORFS) do-finish do-gds
 
 $(BUILD)/final.gds: $(RESULTS)/6_final.gds
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(BUILD)/final.def: $(RESULTS)/6_final.gds
-	cp $(RESULTS)/6_final.def $@
+	@$(UPDATE_COPY) $(RESULTS)/6_final.def $@
 
 # Placed layout as DEF, for the early sign-off and the floorplan check
 $(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
@@ -189,7 +195,7 @@ signoff: views
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -233,7 +239,7 @@ port-timing: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESI
 # Copy the abstract and timing views into views/, which is committed
 views-update: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 	@mkdir -p views
-	cp $^ views/
+	@$(call update_into,$^,views)
 	@head -qn 1 $(COMMITTED_VIEWS)
 
 clean:

@@ -22,13 +22,24 @@ overrange-synth: $(OVERRANGE)/synth.v
 $(OVERRANGE_STAMPS)/src.hash: FORCE
 	$(STAMP) none $@ $(OVERRANGE_PATCH) eco/design_paths.py $(OVERRANGE_INPUTS)
 
-$(OVERRANGE)/design.json: $(OVERRANGE_STAMPS)/src.hash
+# Patch a scratch copy, then write into the copy only the files whose content changed and delete those that are gone.
+# A sign-off or bench run that reads the copy then never has its files rewritten or removed under it.
+OVERRANGE_SCRATCH = $(OVERRANGE)/src.new
+overrange_copy = echo "overrange: patching a copy of the sources" && rm -rf $(OVERRANGE_SCRATCH) && \
+  mkdir -p $(OVERRANGE_SCRATCH) && cp -r $(OVERRANGE_COPIED) design.json $(OVERRANGE_SCRATCH)/ && \
+  patch -p1 --no-backup-if-mismatch -d $(OVERRANGE_SCRATCH) < $(OVERRANGE_PATCH) && \
+  $(UPDATE_COPY) $(OVERRANGE_SCRATCH) $(OVERRANGE_SRC) && rm -rf $(OVERRANGE_SCRATCH) && \
+  $(PYTHON) eco/design_paths.py --copy $(OVERRANGE_SRC) --out $(OVERRANGE)/design.new.json && \
+  $(UPDATE_COPY) $(OVERRANGE)/design.new.json $(OVERRANGE)/design.json && rm -f $(OVERRANGE)/design.new.json
+
+# The marker is touched on every update, and design.json only when its content changes
+$(OVERRANGE_STAMPS)/src.copied: $(OVERRANGE_STAMPS)/src.hash
 	@test -f $(OVERRANGE_PATCH) || { echo "overrange: $(OVERRANGE_PATCH) is missing"; exit 1; }
-	rm -rf $(OVERRANGE_SRC)
-	@mkdir -p $(OVERRANGE_SRC)
-	cp -r $(OVERRANGE_COPIED) design.json $(OVERRANGE_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(OVERRANGE_SRC) < $(OVERRANGE_PATCH)
-	$(PYTHON) eco/design_paths.py --copy $(OVERRANGE_SRC) --out $@
+	@$(overrange_copy)
+	@touch $@
+
+$(OVERRANGE)/design.json: $(OVERRANGE_STAMPS)/src.copied
+	@test -f $@ || { $(overrange_copy); }
 
 # Synthesis of the patched RTL, with the script and settings of release 1.0
 $(OVERRANGE_STAMPS)/synth.hash: $(OVERRANGE)/design.json FORCE
@@ -98,7 +109,7 @@ $(OVERRANGE_STAMPS)/fill.hash: $(OVERRANGE_ECO)/3_route.odb FORCE
 $(OVERRANGE_RESULTS)/6_1_fill.odb: $(OVERRANGE_STAMPS)/fill.hash
 	@mkdir -p $(OVERRANGE_RESULTS) $(OVERRANGE)/reports
 	@$(call eco_run,fill,$(OVERRANGE_ECO)/3_route.odb,$@)
-	cp $(basename $@).sdc $(OVERRANGE_RESULTS)/6_final.sdc
+	@$(UPDATE_COPY) $(basename $@).sdc $(OVERRANGE_RESULTS)/6_final.sdc
 
 # Final report, extraction and GDS of the patched layout through the stock flow, as a variant of its own
 OVERRANGE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -118,13 +129,13 @@ $(OVERRANGE_RESULTS)/6_final.gds: $(OVERRANGE_STAMPS)/final.hash
 $(OVERRANGE)/final.def: $(OVERRANGE_RESULTS)/6_final.gds eco/layout_changes.py
 	$(PYTHON) eco/layout_changes.py --start $(BUILD)/final.def --final $(OVERRANGE_RESULTS)/6_final.def \
 	  --report $(OVERRANGE)/reports/changes.rpt
-	cp $(OVERRANGE_RESULTS)/6_final.def $@
+	@$(UPDATE_COPY) $(OVERRANGE_RESULTS)/6_final.def $@
 
 $(OVERRANGE)/final.gds: $(OVERRANGE_RESULTS)/6_final.gds
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(OVERRANGE)/6_final.%: $(OVERRANGE_RESULTS)/6_final.gds
-	cp $(OVERRANGE_RESULTS)/$(notdir $@) $@
+	@$(UPDATE_COPY) $(OVERRANGE_RESULTS)/$(notdir $@) $@
 
 # Own checks of the patched layout: flow results and slack in both modes, scan shift, threshold mix and fanout
 OVERRANGE_CHECKS = $(OVERRANGE)/checks

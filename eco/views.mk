@@ -23,7 +23,7 @@ overrange-views: $(OVERRANGE_VIEW_FILES)
 
 $(OVERRANGE_VIEWS)/$(DESIGN).gds: $(OVERRANGE_VIEW_GDS)
 	@mkdir -p $(OVERRANGE_VIEWS)
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(OVERRANGE_VIEWS)/$(DESIGN).lef: $(OVERRANGE_VIEW_DB) flow/views.tcl
 	@mkdir -p $(OVERRANGE_VIEWS)
@@ -67,5 +67,5 @@ $(OVERRANGE_VIEWS)/$(DESIGN)_%_ff.lib: $(OVERRANGE_VIEW_DB) $(OVERRANGE_VIEWS)/v
 # Copy the abstract and the four timing views into their committed folder
 overrange-views-update: $(OVERRANGE_VIEWS)/$(DESIGN).lef $(OVERRANGE_LIBERTY)
 	@mkdir -p $(OVERRANGE_COMMITTED)
-	cp $^ $(OVERRANGE_COMMITTED)/
+	@$(call update_into,$^,$(OVERRANGE_COMMITTED))
 	@head -qn 1 $(addprefix $(OVERRANGE_COMMITTED)/,$(notdir $^))

@@ -54,8 +54,8 @@ $(FAST)/synth.v: $(FAST_STAMPS)/synth.hash
 # Floorplan with the released pins
 $(FAST_RESULTS)/2_floorplan.odb: $(FAST_STAMPS)/floorplan.hash
 	@mkdir -p $(FAST_RESULTS)
-	cp $(FAST)/synth.v $(FAST_RESULTS)/1_2_yosys.v
-	cp $(FAST_FLOW_SDC) $(FAST_RESULTS)/1_2_yosys.sdc
+	@$(UPDATE_COPY) $(FAST)/synth.v $(FAST_RESULTS)/1_2_yosys.v
+	@$(UPDATE_COPY) $(FAST_FLOW_SDC) $(FAST_RESULTS)/1_2_yosys.sdc
 	$(FAST_ORFS) do-1_synth do-floorplan
 
 # Placement: global placement with the pins, clones, scan chains, repair and legalization
@@ -99,8 +99,8 @@ $(FAST_STAMPS)/power.hash: $(FAST_RESULTS)/5_route.odb FORCE
 $(FAST_RESULTS)/6_1_fill.odb: $(FAST_STAMPS)/power.hash
 	@mkdir -p $(FAST)/reports
 	@$(call fast_power,$(FAST_RESULTS)/5_route.odb,$@)
-	cp $(FAST_RESULTS)/5_route.sdc $(FAST_RESULTS)/6_1_fill.sdc
-	cp $(FAST_RESULTS)/5_route.sdc $(FAST_RESULTS)/6_final.sdc
+	@$(UPDATE_COPY) $(FAST_RESULTS)/5_route.sdc $(FAST_RESULTS)/6_1_fill.sdc
+	@$(UPDATE_COPY) $(FAST_RESULTS)/5_route.sdc $(FAST_RESULTS)/6_final.sdc
 
 # Final report and GDS of the recovered layout
 $(FAST_STAMPS)/final.hash: $(FAST_RESULTS)/6_1_fill.odb FORCE
@@ -110,10 +110,10 @@ $(FAST_RESULTS)/6_final.gds: $(FAST_STAMPS)/final.hash
 	$(FAST_ORFS) do-6_report do-gds
 
 $(FAST)/final.gds: $(FAST_RESULTS)/6_final.gds
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(FAST)/final.def: $(FAST_RESULTS)/6_final.gds
-	cp $(FAST_RESULTS)/6_final.def $@
+	@$(UPDATE_COPY) $(FAST_RESULTS)/6_final.def $@
 
 # Registers that the layout cloned, which the sign-off RTL check must know
 FAST_CLONE_LIST = signoff/$(DESIGN)_fast.clones.toml

@@ -18,11 +18,11 @@ fast_stamp = sed -i '1s/make views/make fast-views/' $(1)
 fast-views: $(FAST_VIEW_FILES)
 
 $(FAST)/6_final.%: $(FAST_RESULTS)/6_final.gds
-	cp $(FAST_RESULTS)/$(notdir $@) $@
+	@$(UPDATE_COPY) $(FAST_RESULTS)/$(notdir $@) $@
 
 $(FAST_VIEWS)/$(DESIGN).gds: $(FAST)/final.gds
 	@mkdir -p $(FAST_VIEWS)
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(FAST_VIEWS)/$(DESIGN).lef: $(FAST_VIEW_DB) flow/views.tcl
 	@mkdir -p $(FAST_VIEWS)
@@ -75,7 +75,7 @@ fast-port-timing: $(FAST_VIEWS)/$(DESIGN)_func_ss.lib $(FAST_VIEWS)/$(DESIGN)_fu
 # Copy the abstract and the four timing views into their committed folder
 fast-views-update: $(FAST_VIEWS)/$(DESIGN).lef $(FAST_LIBERTY)
 	@mkdir -p $(FAST_COMMITTED)
-	cp $^ $(FAST_COMMITTED)/
+	@$(call update_into,$^,$(FAST_COMMITTED))
 	@head -qn 1 $(addprefix $(FAST_COMMITTED)/,$(notdir $^))
 
 # Layout picture of release 1.3 by unit, for the README

@@ -50,8 +50,8 @@ $(LOWPOWER)/synth.v: $(LOWPOWER_STAMPS)/synth.hash
 # Floorplan with the released pins
 $(LOWPOWER_RESULTS)/2_floorplan.odb: $(LOWPOWER_STAMPS)/floorplan.hash
 	@mkdir -p $(LOWPOWER_RESULTS)
-	cp $(LOWPOWER)/synth.v $(LOWPOWER_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(LOWPOWER_RESULTS)/1_2_yosys.sdc
+	@$(UPDATE_COPY) $(LOWPOWER)/synth.v $(LOWPOWER_RESULTS)/1_2_yosys.v
+	@$(UPDATE_COPY) $(FLOW_SDC) $(LOWPOWER_RESULTS)/1_2_yosys.sdc
 	$(LOWPOWER_ORFS) do-1_synth do-floorplan
 
 # Placement: global placement with the pins, clones, scan chains, repair and legalization
@@ -92,8 +92,8 @@ $(LOWPOWER_STAMPS)/power.hash: $(LOWPOWER_RESULTS)/5_route.odb FORCE
 $(LOWPOWER_RESULTS)/6_1_fill.odb: $(LOWPOWER_STAMPS)/power.hash
 	@mkdir -p $(LOWPOWER)/reports
 	@$(call lowpower_power,$(LOWPOWER_RESULTS)/5_route.odb,$@)
-	cp $(LOWPOWER_RESULTS)/5_route.sdc $(LOWPOWER_RESULTS)/6_1_fill.sdc
-	cp $(LOWPOWER_RESULTS)/5_route.sdc $(LOWPOWER_RESULTS)/6_final.sdc
+	@$(UPDATE_COPY) $(LOWPOWER_RESULTS)/5_route.sdc $(LOWPOWER_RESULTS)/6_1_fill.sdc
+	@$(UPDATE_COPY) $(LOWPOWER_RESULTS)/5_route.sdc $(LOWPOWER_RESULTS)/6_final.sdc
 
 # Final report and GDS of the recovered layout
 $(LOWPOWER_STAMPS)/final.hash: $(LOWPOWER_RESULTS)/6_1_fill.odb FORCE
@@ -103,10 +103,10 @@ $(LOWPOWER_RESULTS)/6_final.gds: $(LOWPOWER_STAMPS)/final.hash
 	$(LOWPOWER_ORFS) do-6_report do-gds
 
 $(LOWPOWER)/final.gds: $(LOWPOWER_RESULTS)/6_final.gds
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(LOWPOWER)/final.def: $(LOWPOWER_RESULTS)/6_final.gds
-	cp $(LOWPOWER_RESULTS)/6_final.def $@
+	@$(UPDATE_COPY) $(LOWPOWER_RESULTS)/6_final.def $@
 
 # Registers that the layout cloned, which the sign-off RTL check must know
 LOWPOWER_CLONE_LIST = signoff/$(DESIGN)_lowpower.clones.toml

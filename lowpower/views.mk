@@ -18,11 +18,11 @@ lowpower_stamp = sed -i '1s/make views/make lowpower-views/' $(1)
 lowpower-views: $(LOWPOWER_VIEW_FILES)
 
 $(LOWPOWER)/6_final.%: $(LOWPOWER_RESULTS)/6_final.gds
-	cp $(LOWPOWER_RESULTS)/$(notdir $@) $@
+	@$(UPDATE_COPY) $(LOWPOWER_RESULTS)/$(notdir $@) $@
 
 $(LOWPOWER_VIEWS)/$(DESIGN).gds: $(LOWPOWER)/final.gds
 	@mkdir -p $(LOWPOWER_VIEWS)
-	cp $< $@
+	@$(UPDATE_COPY) $< $@
 
 $(LOWPOWER_VIEWS)/$(DESIGN).lef: $(LOWPOWER_VIEW_DB) flow/views.tcl
 	@mkdir -p $(LOWPOWER_VIEWS)
@@ -66,7 +66,7 @@ $(LOWPOWER_VIEWS)/$(DESIGN)_%_ff.lib: $(LOWPOWER_VIEW_DB) $(LOWPOWER_VIEWS)/view
 # Copy the abstract and the four timing views into their committed folder
 lowpower-views-update: $(LOWPOWER_VIEWS)/$(DESIGN).lef $(LOWPOWER_LIBERTY)
 	@mkdir -p $(LOWPOWER_COMMITTED)
-	cp $^ $(LOWPOWER_COMMITTED)/
+	@$(call update_into,$^,$(LOWPOWER_COMMITTED))
 	@head -qn 1 $(addprefix $(LOWPOWER_COMMITTED)/,$(notdir $^))
 
 # Layout picture of release 1.2 by unit, for the README

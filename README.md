@@ -183,7 +183,9 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 | `make port-timing` | The timing views' port arcs against the last sign-off run, for `doc/integration.rst` |
 | `make model` | The reference model's self-check |
 
-Each flow stage restarts only when the content of what it reads has changed. `build/` may be a link to a cache folder.
+Each flow stage restarts only when the content of what it reads has changed, and a copy in `build/` (the patched
+sources of 1.1, each `final.def` and `final.gds`, the views) is rewritten only when its content changes, so a make run
+during a sign-off run leaves that run's inputs alone. `build/` may be a link to a cache folder.
 
 ## Contents
 

@@ -248,7 +248,12 @@ clean:
 # Own checks of the layout, and the testbench across the TAPS range
 include checks.mk
 
+# Rules shared by the later releases, which each release fills in with its own settings
+include derivative/flow.mk derivative/views.mk derivative/checks.mk
+
 # Release 1.1 ECO on the routed 1.0 layout, its views, further checks and sign-off
 include eco/eco.mk eco/views.mk eco/checks.mk
+
+# Releases 1.2 and 1.3, laid out afresh
 include lowpower/flow.mk lowpower/views.mk lowpower/checks.mk
-include fast/flow.mk fast/checks.mk fast/views.mk
+include fast/flow.mk fast/views.mk fast/checks.mk

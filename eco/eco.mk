@@ -137,37 +137,17 @@ $(OVERRANGE)/final.gds: $(OVERRANGE_RESULTS)/6_final.gds
 $(OVERRANGE)/6_final.%: $(OVERRANGE_RESULTS)/6_final.gds
 	@$(UPDATE_COPY) $(OVERRANGE_RESULTS)/$(notdir $@) $@
 
-# Own checks of the patched layout: flow results and slack in both modes, scan shift, threshold mix and fanout
+# Own checks of the patched layout: flow results and slack in both modes, scan shift, threshold mix and fanout, and
+# equivalence of the patched synthesis and layout with the patched RTL
 OVERRANGE_CHECKS = $(OVERRANGE)/checks
 OVERRANGE_PENDING ?= tb/pending
+OVERRANGE_MODE_SDC = constraints/$(DESIGN)_%.sdc
+OVERRANGE_ROUTE_DRC_REPORT = $(OVERRANGE_ECO)/route_drc.rpt
+OVERRANGE_DEF_SUM ?= eco/release_1.1.md5
+$(eval $(call derivative_layout_checks,overrange,OVERRANGE))
 
-.PHONY: overrange-check-flow overrange-check-scan overrange-check-cells overrange-checks
+.PHONY: overrange-checks
 overrange-checks: overrange-check-flow overrange-check-scan overrange-check-cells
-
-overrange-check-flow: $(OVERRANGE)/6_final.odb $(OVERRANGE)/6_final.spef
-	@mkdir -p $(OVERRANGE_CHECKS)
-	@for mode in func shift; do \
-	  echo "overrange-check-flow: $$mode"; \
-	  env LAYOUT_DB=$(OVERRANGE)/6_final.odb FLOW_SPEF=$(OVERRANGE)/6_final.spef \
-	    ROUTE_DRC_REPORT=$(OVERRANGE_ECO)/route_drc.rpt CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
-	    SLOW_LIBS='$(strip $(call corner_libs,SS))' FAST_LIBS='$(strip $(call corner_libs,FF))' \
-	    $(call run_layout,flow/flow_checks.tcl,$(OVERRANGE_CHECKS)/$$mode.log) || exit 1; \
-	done
-	$(PYTHON) scripts/check_flow.py $(OVERRANGE_CHECKS)/func.log $(OVERRANGE_CHECKS)/shift.log --pending $(OVERRANGE_PENDING)
-
-overrange-check-scan: $(OVERRANGE)/6_final.v
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --work $(OVERRANGE_CHECKS)/scan
-
-overrange-check-cells: $(OVERRANGE)/final.def
-	$(PYTHON) scripts/check_cells.py --def $<
-
-# Equivalence of the patched synthesis, and of the patched layout with its scan chains held off, with the patched RTL
-.PHONY: overrange-equiv
-overrange-equiv: $(OVERRANGE)/synth.v $(OVERRANGE)/6_final.v
-	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(OVERRANGE)/synth.v,$(OVERRANGE)/equiv/synth,\
-	  --stages $(OVERRANGE)/reports/stages))
-	$(let RTL,$(OVERRANGE_RTL),$(call run_equivalence,$(OVERRANGE)/6_final.v,$(OVERRANGE)/equiv/final,\
-	  --stages $(OVERRANGE)/reports/stages --scan))
 
 # Layout picture of release 1.1, with the cells that the ECO added ringed
 .PHONY: overrange-pictures

@@ -1,68 +1,18 @@
 # Layout settings for coypu_rcb release 1.2
 
-export DESIGN_NAME = coypu_rcb
-export DESIGN_NICKNAME = coypu_rcb
-export PLATFORM = asap7
+include $(dir $(lastword $(MAKEFILE_LIST)))derivative.mk
 
 # Design
-# The Makefile passes the netlist of the release's own build folder
-export VERILOG_FILES = $(FLOW_NETLIST)
-export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(DESIGN_DIR)/../constraints/coypu_rcb_flow.sdc
 
-# Cells and corners, as in release 1.0
-export ASAP7_USE_VT = LVT RVT SLVT
-export CORNER = WC
-export SRAM_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
-export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
-export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
-
 # Floorplan
-# Outline, keep-out, macro row and grid are those of release 1.0 (flow/config.mk derives them), and the signal pins
-# are fixed where the abstract of release 1.1 has them, so that every placement step below sees them
-export DIE_AREA = 0 0 203.04 137.70
-export CORE_AREA = 0.54 1.08 202.5 136.62
-export FOOTPRINT_TCL = $(DESIGN_DIR)/lowpower/pins.tcl
-# Registers that seldom change get clock gates driven by their own data before the scan swap
-# (flow/lowpower/gating.tcl; the list is made by scripts/gating_list.py)
-export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/lowpower/floorplan.tcl
+# The pins are those of the abstract of release 1.1, and the registers gated by their own data are chosen by
+# scripts/gating_list.py
 export GATING_LIST = $(DESIGN_DIR)/lowpower/gating.txt
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.08
-export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
-
-# Placement
-export PLACE_DENSITY = 0.70
-# After global placement with the pins, clone registers above 24 loads, or of more than 8 loads whose output slack
-# lies below the limit in ps, then stitch the chains. Registers that miss by less than 20 ps on placed timing keep
-# their loads and are left to the repair, since each clone adds a scan flop's clock power.
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/lowpower/place.tcl
-export CLONE_SLACK_LIMIT = -20
 
 # Clock tree
-# Each multiplier of each equalizer tap gets one leaf buffer for its sample copies and products, so that their
-# paths share the whole tree (flow/lowpower/cts.tcl)
-export PRE_CTS_TCL = $(DESIGN_DIR)/lowpower/cts.tcl
-export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
 # Clusters of up to 64 sinks within 50 um give fewer and shorter leaf nets than the builder's own choice
 export CTS_ARGS = -max_skew 20 -sink_clustering_size 64 -sink_clustering_max_diameter 50 -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# Timing repair, with the margins of release 1.0 but for setup. The repair aims 10 ps past setup, so that the
-# threshold recovery after routing starts from the hand-off's margin instead of the few ps that the routed wires
-# leave of a repair to 0 (+9.6 ps on the flow's extraction in r17's t5a).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Timing repair
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
-
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/rc.tcl

@@ -5,8 +5,9 @@
 
 STAGES are the flow's stage names (floorplan, place, cts, grt, route, final), joined by commas, or none for a
 step that reads no flow settings. The stamp is rewritten only when the sum over the files and the stages' settings
-in flow/config.mk, or in the settings file that STAMP_CONFIG names, changes. An argument that begins with = is
-taken as text, such as settings given on make's command line.
+in flow/config.mk, or in the settings file that STAMP_CONFIG names, changes. The settings of a file that it
+includes from its own folder are read in place of the include line. An argument that begins with = is taken as
+text, such as settings given on make's command line.
 """
 
 import hashlib
@@ -19,6 +20,22 @@ import yaml
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 CONFIG = os.environ.get("STAMP_CONFIG") or os.path.join(FLOW_DIR, "config.mk")
 SETTING = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?|:|\+)?=\s*(.*?)\s*$")
+INCLUDE = re.compile(r"^\s*-?include\s.*?([\w.-]+\.mk)\s*$")
+
+
+def config_lines(path):
+    """Lines of a settings file, with the lines of each file that it includes from its own folder in its place."""
+    if not os.path.isfile(path):
+        sys.exit(f"stamp: {path} is missing")
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            found = INCLUDE.match(line)
+            if found:
+                lines += config_lines(os.path.join(os.path.dirname(path), found.group(1)))
+            else:
+                lines.append(line)
+    return lines
 
 
 def stage_settings(stages):
@@ -26,15 +43,14 @@ def stage_settings(stages):
     with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as handle:
         known = yaml.safe_load(handle)
     chosen = []
-    with open(CONFIG) as handle:
-        for line in handle:
-            found = SETTING.match(line)
-            if not found:
-                continue
-            name = found.group(1)
-            used = known.get(name, {}).get("stages")
-            if used is None or "All stages" in used or set(used) & stages:
-                chosen.append(line.strip())
+    for line in config_lines(CONFIG):
+        found = SETTING.match(line)
+        if not found:
+            continue
+        name = found.group(1)
+        used = known.get(name, {}).get("stages")
+        if used is None or "All stages" in used or set(used) & stages:
+            chosen.append(line.strip())
     return chosen
 
 

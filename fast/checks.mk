@@ -32,3 +32,16 @@ fast-budget: $(BUDGET_LAYOUT)/6_final.odb $(BUDGET_LAYOUT)/6_final.spef
 fast-gating-keep: $(LOWPOWER)/budget/setup_645.rpt
 	$(PYTHON) scripts/gating_keep.py flow/lowpower/gating.txt $< flow/fast/gating.txt \
 	  --source "the budget of the routed 1.2 layout at 645 ps (make fast-budget)"
+
+# The three ring-timed runs of the patched testbench across core periods, with the ring clock started at other
+# offsets at 645 ps. Outside CI: the sweep takes about ten minutes on eight threads.
+PERIODS_JOBS ?= 8
+FAST_PERIODS = $(CURDIR)/$(FAST)/periods
+.PHONY: fast-bench-periods
+fast-bench-periods: $(OVERRANGE)/design.json
+	cd $(OVERRANGE_SRC) && $(PYTHON) scripts/bench_periods.py --tests capture_phase overrange_reset overrange_meeting \
+	  --periods 600:720:4,640:650:1,645.2,670 --jobs $(PERIODS_JOBS) --out $(FAST_PERIODS)/sweep \
+	  --table $(FAST_PERIODS)/sweep.txt
+	cd $(OVERRANGE_SRC) && $(PYTHON) scripts/bench_periods.py --tests capture_phase overrange_reset overrange_meeting \
+	  --periods 645 --offsets 0.25,3.7,6.131,9.5 --jobs $(PERIODS_JOBS) --out $(FAST_PERIODS)/offsets \
+	  --table $(FAST_PERIODS)/offsets.txt

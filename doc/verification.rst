@@ -134,14 +134,26 @@ internal enable such as the log macro's. Each mutant was also planted in a copy 
      - It loads the same word on the other ``TAPS`` - 1 cycles of the transfer, so only power changes. One mutant run
        set it aside as such, and the later ones left its proof undecided, which counts as a survivor
 
-The testbench's ring-timed runs depend on the ratio of the core period to the 10 ns ring period. Three of them place a
-ring header by stretching one ring period with at least 15 ns of lead, or step a command through the 16 phases of the
-strobe by whole ring periods, and stop with an error of their own (``testbench: ring header placed ... late``,
-``testbench: not every phase of the strobe was commanded``) where a ring period spans nearly a whole or half number of
-core cycles. At 645 ps, the clock of release 1.3, capture_phase, overrange_reset and overrange_meeting fail this way on
-the RTL and both netlists (r26); they pass at 640, 644, 646, 660, 678 and 690 ps, fail together at 643, 645.2 and 647
-ps, and capture_phase alone fails at 650, 670 and 720 ps. The testbench and the patch that carries its 1.1 version are
-locked, so release 1.3 lists these runs and the checks that depend on them in ``tb/pending``.
+Ring traffic against the core clock
+-----------------------------------
+
+``ring_clk`` runs at 10 ns, asynchronous to ``clk``. Where a run needs a ring header in a chosen ``clk`` cycle, the
+testbench holds one high phase of ``ring_clk`` longer, so that the next rising edge falls at the time it wants, with at
+least 15 ns of notice. That time comes from the ``clk`` edges the testbench has seen: the time of the last edge, plus
+the mean period since the first edge for each cycle ahead. ``test=capture_phase`` places each capture command's header in
+the middle of a cycle of the strobe phase it still needs, reads the cycle in which the header was taken, and tries that
+phase again on a later command if the header landed elsewhere. The ``clk`` generator times every edge from time zero,
+so a period with an odd number of picoseconds (645 ps) keeps its mean at the 1 ps precision of the simulation.
+
+Up to release 1.3 the plan assumed a fixed ratio of the two periods, and it stalled at some core periods. The ``clk``
+generator added each half period rounded to 1 ps, so a run at 645 ps ran at 646 ps, and a header planned from
+``period_ns`` fell one cycle further behind every 645 cycles. The overrange runs plan their headers tens of thousands
+of cycles into a run, where that came to more than 25 ns, so ``place_header`` stopped with ``testbench: ring header
+placed ... late`` and the meeting sweeps lost their calibration. ``test=capture_phase`` waited for a ring edge whose
+predicted cycle had the wanted phase, and its prediction named the next cycle whenever the ring edge fell while ``clk``
+was low. At 650, 670 and 720 ps the ring edges that matched the phase it wanted all fell there, so it commanded the
+same wrong phase 20 times and stopped with ``testbench: not every phase of the strobe was commanded``. The runs and the
+sweep across core periods that show the change are in ``runs/r29_bench_ring_plan.rst``.
 
 Planted faults
 --------------
@@ -452,8 +464,10 @@ of all three releases from a clean checkout (``runs/r22_release_1_2.rst``) gave 
 
 In the whole runs of release 1.3 at 645 ps (``runs/r26_fast_signoff.rst``, ``runs/r27_fast_signoff_record.rst``)
 every check of the layout passed, and eight of the eleven bench runs passed on the RTL and both netlists. The three
-runs of the known weakness above failed, so coverage and mutants could not run and one of the 23 planted faults went
-uncaught; these items stand in ``tb/pending`` and the verdict was SIGNOFF OPEN.
+runs that the old plan of ring traffic stalled failed, so coverage and mutants could not run and one of the 23 planted
+faults went uncaught, and the verdict was SIGNOFF OPEN. With the testbench of release 1.3.1 the whole run of the same
+layout (``runs/r30_fast_signoff_1_3_1.rst``) passed: all eleven runs on the RTL and both netlists, coverage of 99.0%
+and 97.5%, 28 of 30 and 18 of 20 mutants, and every planted fault caught.
 
 What is not run
 ---------------
@@ -465,10 +479,12 @@ What is not run
   activity comes from a run without cell delays, which leaves out glitch power.
 - The sign-off DRC deck ran on a sample of 59 of the die's 294 windows, and ASAP7 has no LVS deck: the layout check traced
   metal and vias to the cells' pins and extracted no devices.
-- The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Releases 1.1 and 1.2
+- The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Releases 1.1 to 1.3
   have views of both modes.
-- CI runs release 1.2 only. The rebuilds of releases 1.0 and 1.1, their own checks and the testbench runs across the
+- CI runs release 1.3 only. The rebuilds of releases 1.0 to 1.2, their own checks and the testbench runs across the
   ``TAPS`` range on the 1.0 sources run in ``make signoff``.
+- The sweep of the ring-timed runs across core periods (``make fast-bench-periods``) runs on the RTL with one seed,
+  and neither CI nor ``make signoff`` repeats it.
 - ``make overrange-bench-range`` runs the same three runs as for 1.0 at ``TAPS`` = 3 and 8. All eleven runs of the
   patched testbench passed once at both sizes (``scripts/bench_range.py --tests`` with every run, 22 of 22), but CI does
   not repeat that.

@@ -108,6 +108,14 @@ level without a change to your floorplan or wiring.
        instances: clock network 6.96 against 8.15 mW, registers 18.86 against 24.97 mW, logic 16.43 against 16.85 mW,
        SRAMs 54.97 mW in both
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 signed off. Its layout, netlist, scan order and every view are those of 1.3, the routed DEF
+is held to the same sum (``eco/release_1.3.md5``), and the files in ``views/fast/`` are unchanged. Only the testbench
+changed, in how it places ring traffic against the core clock, so nothing at the top level changes when you move from
+1.3 to 1.3.1.
+
 Changes from release 1.2 to 1.3
 -------------------------------
 

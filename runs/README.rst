@@ -305,3 +305,24 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 86,289 placed (1.3)
      - 27,958 (die)
      - r28_release_1_3.rst
+   * - r29
+     - testbench plans ring headers from the clk edges it sees: the three ring-timed runs pass at 41 core periods from
+       600 to 720 ps, all eleven at 645 and 678 ps from five ring offsets, coverage and mutants at 645 ps as in 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r29_bench_ring_plan.rst
+   * - r30
+     - whole sign-off of the 1.3 layout with the fixed testbench and --record: SIGNOFF PASS, 31 passed
+     - +15.9
+     - 0
+     - +16.0
+     - 68 tracks at global route
+     - 0
+     - 74,170 synthesized, 86,289 placed
+     - 27,958 (die)
+     - r30_fast_signoff_1_3_1.rst

@@ -26,7 +26,7 @@ coypu_rcb_fast,exceptions,13
 coypu_rcb_fast,hold_slack_ns,0.016031
 coypu_rcb_fast,max_delays_ns,0.645
 coypu_rcb_fast,period_ns,0.645
-coypu_rcb_fast,power_mw,108.95
+coypu_rcb_fast,power_mw,109.095
 coypu_rcb_fast,setup_slack_ns,0.015899
 coypu_rcb_fast,synth_cells,74170
 coypu_rcb_fast,timed_endpoints,68390

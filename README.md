@@ -15,50 +15,48 @@ Release 1.3 lays the function of release 1.1 out afresh at 645 ps inside the out
 1.2, builds the clock tree of SLVT buffers, repairs at 645 ps, keeps 19 of the 180 data clock gates of 1.2, and on the
 routed layout lowers the threshold of capture flops and clock leaves on late paths before it recovers power.
 
-**Release 1.3 is not signed off.** Every layout check of its whole sign-off passes at 645 ps, with +15.9 ps of setup
-and 108.95 mW (r26, r27), but three of the eleven runs of the locked testbench fail at 645 ps on the testbench's own
-scheduling of ring headers, so bench, coverage, mutants, gate-level runs and one planted fault stand in `tb/pending`
-and the verdict is SIGNOFF OPEN:
+**Release 1.3.1 signs off release 1.3.** It is release 1.3 with the layout, netlist and views of 1.3 unchanged (the routed DEF
+is held to `eco/release_1.3.md5`), and a testbench that plans its ring traffic from the clock edges it sees (r29). The
+testbench of 1.3 had planned ring headers as if the ring and core periods kept a fixed ratio, and three of its eleven
+runs stopped on its own scheduling errors at 645 ps. With the fixed testbench all eleven pass at 645 ps, the three
+ring-timed runs pass at 41 core periods from 600 to 720 ps and from five ring clock offsets, and the whole sign-off of
+the 1.3 layout passes (r30):
 
-    SIGNOFF OPEN coypu_rcb_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels, record
+    SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: antenna, levels, record
 
-The same three runs pass at 640, 644, 646 and 678 ps and fail at 643 and 647 ps (r26), and the RTL is that of 1.1, which
-the equivalence checker proves for both netlists; only a change to the locked testbench can close them.
-Release 1.3 is commit 58fed77, not signed off. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt the four releases, each routed DEF bit for bit its released one, and ended (r28):
+The release run of all four configurations from a clean checkout, `make signoff SIGNOFF_FLAGS=--release`, is recorded
+in r31.
 
-    SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
-    SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
-    SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
-    SIGNOFF FAIL coypu_rcb_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, faults; not applicable: lock, antenna, levels
+Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Release 1.2 (commit e63f280), release 1.1
+(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and r31 runs their sign-off again with the fixed testbench.
 
-The clone had no locked files beside it, and `signoff lock` passed in the work tree. Release 1.2 (commit e63f280),
-release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off.
-
-## Targets and results of release 1.3 (commit 58fed77, runs r26 to r28)
+## Targets and results of release 1.3.1 (runs r29 to r31, layout of r26)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +15.9 ps (func SS), +551.6 ps (shift SS) | r26, sign-off |
-| Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +16.0 ps (FF, both modes), +24.8 ps (TT), +31.0 ps (SS) | r26, sign-off |
-| Power on the workload | at most 110.3 mW (1.1's energy per cycle at 645 ps) | 108.95 mW, estimate: clock network 8.41, registers 25.53, logic 18.08, SRAMs 56.93 mW | r26, sign-off |
-| Testbench at 645 ps | every run passes | 8 of 11 runs pass; the three that fail stop on the testbench's own ring scheduling (open) | r26, sign-off |
-| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r26, testbench in sign-off |
-| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r26, testbench in sign-off |
-| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r26, testbench in sign-off |
-| Static IR drop | 3% per rail | 1.69% VDD, 1.90% VSS (estimate) | r26, sign-off |
+| Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +15.9 ps (func SS), +551.6 ps (shift SS) | r30, sign-off |
+| Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +16.0 ps (FF, both modes), +24.8 ps (TT), +31.0 ps (SS) | r30, sign-off |
+| Power on the workload | at most 110.3 mW (1.1's energy per cycle at 645 ps) | 109.1 mW, estimate (r27 by group at 108.95 mW: clock network 8.41, registers 25.53, logic 18.08, SRAMs 56.93 mW) | r30, sign-off |
+| Testbench at 645 ps | every run passes, on the RTL and both netlists | 11 of 11 runs, 15 of 15 bench items | r30, sign-off |
+| Ring-timed runs across periods | pass at 600 to 720 ps | 123 of 123 at 41 periods, and 110 of 110 (all eleven runs at 645 and 678 ps, five ring offsets) | r29, own script |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r30, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r30, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r30, testbench in sign-off |
+| Coverage, lines and branches | 90% | 99.0% (1,074 of 1,085), 97.5% (316 of 324) | r29, r30, sign-off |
+| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | r29, r30, sign-off |
+| Planted faults caught | all | 23 of 23, interp_clipped_clear_wins by overrange_meeting | r30, sign-off |
+| Static IR drop | 3% per rail | 1.69% VDD, 1.90% VSS (estimate) | r30, sign-off |
 | SLVT cells | at most 32% | 17.6% | r26, own check |
 | Register fanout after placement | at most 24 | 24 | r26, own check |
 | Clones | from placed timing | 318 clones of 266 registers | r26, cloning report |
 | Tap and port clocks | reported | taps spread 19 to 33 ps, each multiplier 0.8 to 4.4 ps; port registers within 4.7 ps of the mean arrival at SS | r26, own check and sign-off |
-| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.2 | r26, sign-off |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.2 | r30, sign-off |
 | Utilization of the free rows | 62% | 63.2% placed, reported at the kept outline of 1.2 | r26, own check |
-| Frozen 1.2 layout | pins, pin order, outline, ports, V7 to M9 | unchanged; the LEF equals 1.2's but for its first line | r26, sign-off |
+| Frozen 1.2 layout | pins, pin order, outline, ports, V7 to M9 | unchanged; the LEF equals 1.2's but for its first line | r30, sign-off |
 | Scan chains | 8, lengths within 10% | 1,673 to 1,674 flops, all shift in simulation | r26, own check |
 | Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r26, own check and sign-off |
-| Router violations, DRC, LVS | none | none | r26, sign-off |
-| Planted faults caught | all | 22 of 23 (open: the one that only a failing run catches) | r26, sign-off |
-| Size | about 80,000 placed cells | 74,170 synthesized, 86,289 placed | r26, sign-off |
+| Router violations, DRC, LVS | none | none | r30, sign-off |
+| Size | about 80,000 placed cells | 74,170 synthesized, 86,289 placed | r30, sign-off |
 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
@@ -100,15 +98,18 @@ path until the hook took those of the release; the capture flops and clock leave
 shrink with its insertion delay. The power goal is met with 1.4 mW to spare, and the utilization is back within the
 specification's band.
 
-What 1.3 leaves open or trades:
+Release 1.3.1 closes what 1.3 left open in its testbench. The `clk` generator of the testbench rounded each half period
+to 1 ps, so a run at 645 ps ran at 646 ps and ring headers planned from the period fell behind, and the capture run
+took a free-running ring edge for the cycle after its own whenever that edge fell while `clk` was low. The
+testbench now times its clock edges from time zero, plans each header from the edges it has seen and places it by
+stretching one ring clock period, and reads back the cycle it got (r29). The RTL, the design's files in the patch of
+1.1, the layout and the views are those of 1.3.
 
-- The locked testbench fails three runs at 645 ps (capture_phase, overrange_reset, overrange_meeting) on its own
-  errors: it places ring headers by stretching a 10 ns ring period and steps commands through the strobe phases by
-  ring periods, which stall where a ring period spans nearly 15.5 core cycles. Coverage and mutants cannot run while a
-  run fails, the gate-level runs fail alike, and one planted fault is caught only by one of these runs. These five
-  items stand in `tb/pending`, so 1.3 is not signed off and `signoff run --release` fails on it.
+What 1.3.1 leaves open or trades:
+
 - The tap multiplier leaves stay LVT while the rest of the tree is SLVT, so a tap's flops spread up to 33 ps.
 - The clock network draws 8.41 mW against 6.96 mW in 1.2, with 161 data gates dropped and SLVT buffers.
+- The sweep across core periods runs on the RTL with one seed, outside CI (`make fast-bench-periods`).
 
 Release 1.2 closes the two open points of 1.0 and 1.1 and meets its power goal. The cloning stage runs after the global
 placement that sees the pins, and chooses registers by their placed slack as well as by the 24-load rule. Inside an
@@ -155,7 +156,7 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, on release 1.3: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps (open items in `tb/pending`), testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0, 1.1 and 1.2 run in `make signoff` |
+| `make ci` | The test command, on release 1.3: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps, testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0, 1.1 and 1.2 run in `make signoff` |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
@@ -164,6 +165,7 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 | `make fast-views` | Release 1.3 hand-off views, as for 1.2 (`fast-views-update` copies the LEF and Liberty into `views/fast/`) |
 | `make fast-checks` | Own checks of the 1.3 layout: early sign-off, floorplan, flow results at 645 ps, scan shift, cell mix and fanout, clone list, equivalence, and the rebuilt DEF against the released one (`fast-check-def`) |
 | `make fast-function` | Sign-off of the patched RTL and testbench at 645 ps with coverage and mutants |
+| `make fast-bench-periods` | The three ring-timed runs of the patched testbench from 600 to 720 ps, and at 645 ps from four more ring clock offsets |
 | `make fast-budget` | The setup budget at 645 ps of a routed layout (1.2 unless `BUDGET_LAYOUT` names another), by unit and path class |
 | `make fast-gating-keep` | The data gate groups of 1.2 that keep the bar at 645 ps (`flow/fast/gating.txt`, made once from the budget of r23) |
 | `make fast-power`, `make fast-clock-spread`, `make fast-clone-paths`, `make fast-port-timing` | Power by group and kind, clock arrival over the taps and port registers, paths through clones, and port timing of the views, for release 1.3 at 645 ps |

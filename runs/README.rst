@@ -326,3 +326,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 74,170 synthesized, 86,289 placed
      - 27,958 (die)
      - r30_fast_signoff_1_3_1.rst
+   * - r31
+     - release run of 1.0 to 1.3.1 from a clean checkout of da158e1: SIGNOFF PASS with --release on all four
+       configurations, all four DEFs bit for bit
+     - +12.0, +12.0, +13.1, +15.9
+     - 0
+     - +12.0, +12.2, +11.6, +16.0
+     - 
+     - 0
+     - 86,289 placed (1.3.1)
+     - 27,958 (die)
+     - r31_release_1_3_1.rst

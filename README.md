@@ -15,7 +15,7 @@ Release 1.3 lays the function of release 1.1 out afresh at 645 ps inside the out
 1.2, builds the clock tree of SLVT buffers, repairs at 645 ps, keeps 19 of the 180 data clock gates of 1.2, and on the
 routed layout lowers the threshold of capture flops and clock leaves on late paths before it recovers power.
 
-**Release 1.3.1 signs off release 1.3.** It is release 1.3 with the layout, netlist and views of 1.3 unchanged (the routed DEF
+**Release 1.3.1 is signed off.** It is release 1.3 with the layout, netlist and views of 1.3 unchanged (the routed DEF
 is held to `eco/release_1.3.md5`), and a testbench that plans its ring traffic from the clock edges it sees (r29). The
 testbench of 1.3 had planned ring headers as if the ring and core periods kept a fixed ratio, and three of its eleven
 runs stopped on its own scheduling errors at 645 ps. With the fixed testbench all eleven pass at 645 ps, the three
@@ -24,13 +24,20 @@ the 1.3 layout passes (r30):
 
     SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: antenna, levels, record
 
-The release run of all four configurations from a clean checkout, `make signoff SIGNOFF_FLAGS=--release`, is recorded
-in r31.
+Release 1.3.1 is commit da158e1. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt the four
+releases, each routed DEF bit for bit its released one, and ended (r31):
+
+    SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: lock, antenna, levels
+
+The clone had no locked files beside it, and `signoff lock` passed in the work tree.
 
 Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Release 1.2 (commit e63f280), release 1.1
-(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and r31 runs their sign-off again with the fixed testbench.
+(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again with the fixed testbench in r31.
 
-## Targets and results of release 1.3.1 (runs r29 to r31, layout of r26)
+## Targets and results of release 1.3.1 (commit da158e1, runs r29 to r31, layout of r26)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -56,6 +63,7 @@ Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Rele
 | Scan chains | 8, lengths within 10% | 1,673 to 1,674 flops, all shift in simulation | r26, own check |
 | Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r26, own check and sign-off |
 | Router violations, DRC, LVS | none | none | r30, sign-off |
+| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | 1.0, 1.1, 1.2 and 1.3.1 pass, DEFs bit for bit | r31 |
 | Size | about 80,000 placed cells | 74,170 synthesized, 86,289 placed | r30, sign-off |
 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.

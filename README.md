@@ -4,7 +4,7 @@ COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband osc
 ASAP7 hard macro. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a complex
 equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit output
 samples a cycle. An update engine trains the equalizer taps by exact normalized LMS over captured records, one update per
-reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and release 1.3 is the 1.55 GHz speed grade (645 ps).
+reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and release 1.3 is the 1.55 GHz speed grade (645 ps), signed off as release 1.3.1.
 Release 1.3 holds about 86,300 placed cells and ten SRAM macros, and the digitizer ASIC carries four instances on one
 register ring.
 

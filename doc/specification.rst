@@ -472,6 +472,43 @@ The snapshot banks are written by capture and by firmware, and read by training 
 the set switch, by a training run that loads its start set, and by firmware, and it is written by training and by firmware.
 The update log is written by training and read by firmware.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 1.4 on, each wrapper clocks its macro through its own integrated clock gate, so that a macro sees a rising
+edge only in a cycle in which it is enabled. The macro's chip enable is the unit's registered request enable (the
+wrapper's ``enable`` input), and the same signal is the gate's enable. The gate latches its enable while ``clk`` is low
+and passes the next rising edge, so it passes exactly the edge at which the macro samples a high chip enable. An edge at
+which the chip enable is low does nothing in the macro, so holding it back changes no word, no read output and no port,
+cycle for cycle. The read-data register keeps its own gate, which opens in the cycle after a read as before.
+
+.. list-table:: Macro clock gate
+   :header-rows: 1
+
+   * - Condition
+     - Macro clock
+   * - ``scan_en`` low, request enable high
+     - Passes the edge, and the macro reads or writes
+   * - ``scan_en`` low, request enable low
+     - Held low, and the macro keeps its word and its read output
+   * - ``scan_en`` high
+     - Held low, whatever the request enable
+
+The gate has no reset of its own and follows the request enable. The snapshot and the tap store clear their request
+enables on the first edge of a core reset. The log loads its request enable from its sources, which are cleared on that
+edge, so it falls one edge later. A snapshot bank or the tap store can therefore still perform, on the first edge of the
+reset, an access that was requested before it, and the log on the second edge. From the third edge of a core reset on no
+macro is clocked until the core issues a new request, and the first request after the reset is clocked like any other.
+This is the behaviour of the ungated macros described under "Core reset alone". A ring reset does not reach the
+memories, so a firmware access that the core has accepted is completed and its macro is clocked as usual.
+
+While ``scan_en`` is high the macros are held off. Each request enable register is a scan flop, and with the macros
+clocked its shifted values would write words at random addresses, as they did up to release 1.3. Held off, the macros
+keep every word through a shift, and they draw no clock power in it. The macros are not in the chains, so scan coverage
+is the same either way. In a capture cycle ``scan_en`` is low, and a macro whose request enable holds a shifted 1 is
+clocked and performs the access that its request registers hold. A scan test with capture cycles can therefore change
+words, and a core reset must follow it before functional traffic, as after any scan test.
+
 Commands
 --------
 
@@ -557,7 +594,7 @@ Modes and test
 --------------
 
 There are two modes. In func both clocks run as above and ``scan_en`` is low. In shift both clocks run at 100 MHz from the
-tester, in phase, and the eight scan chains shift. ``scan_en`` holds every clock gate open through its test-enable pin. The
+tester, in phase, and the eight scan chains shift. ``scan_en`` holds every register clock gate open through its test-enable pin, and from release 1.4 on it holds every macro clock gate closed (see "Macro clock gates"). The
 chains are inserted in the layout and stitched by location. Their lengths are within 10% of each other, and a lockup latch
 stands wherever a chain passes from one clock to the other. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. In the delivered netlist ``scan_out`` carries
 the end of each chain, so its value in func is not defined.

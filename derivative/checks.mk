@@ -3,10 +3,11 @@
 # Checks of the routed layout of release 1.1 or later: $(eval $(call derivative_layout_checks,NAME,PREFIX)). PREFIX is
 # the build folder, PREFIX_MODE_SDC the constraints of each mode with % for the mode, PREFIX_DEF_SUM the sum of the
 # released DEF and PREFIX_ROUTE_DRC_REPORT the router's violations. Where PREFIX_CLONE_LIST is set, the flow check
-# also holds the cloning report to it.
+# also holds the cloning report to it. PREFIX_SOURCE names the patched copy, as for the flow.
 define derivative_layout_checks
 
 $(2)_CHECKS ?= $$($(2))/checks
+$(2)_SOURCE ?= OVERRANGE
 $(2)_PENDING ?= tb/pending
 
 .PHONY: $(1)-check-flow $(1)-check-scan $(1)-check-cells $(1)-equiv $(1)-check-def
@@ -32,9 +33,9 @@ $(1)-check-cells: $$($(2))/final.def
 
 # Equivalence of the synthesis, and of the routed layout with its scan chains held off, with the patched RTL
 $(1)-equiv: $$($(2))/synth.v $$($(2))/6_final.v
-	$$(let RTL,$$(OVERRANGE_RTL),$$(call run_equivalence,$$($(2))/synth.v,$$($(2))/equiv/synth,\
+	$$(let RTL,$$($$($(2)_SOURCE)_RTL),$$(call run_equivalence,$$($(2))/synth.v,$$($(2))/equiv/synth,\
 	  --stages $$($(2))/reports/stages))
-	$$(let RTL,$$(OVERRANGE_RTL),$$(call run_equivalence,$$($(2))/6_final.v,$$($(2))/equiv/final,\
+	$$(let RTL,$$($$($(2)_SOURCE)_RTL),$$(call run_equivalence,$$($(2))/6_final.v,$$($(2))/equiv/final,\
 	  --stages $$($(2))/reports/stages --scan))
 
 # Every rebuild must give the released DEF bit for bit
@@ -45,10 +46,12 @@ endef
 
 # Checks and sign-off of a release laid out afresh from the patched copy: $(eval $(call derivative_checks,NAME,PREFIX)),
 # after the layout checks above. PREFIX_KEPT_OUTLINE names the release whose outline is kept, and PREFIX_DESIGN_JSON
-# the design description that sign-off reads.
+# the design description that sign-off reads. PREFIX_FOUR_STATE names the target of the copy's reset runs in four states,
+# overrange-four-state unless set.
 define derivative_checks
 
 $(2)_SIGNOFF_CONFIG = signoff/$$(DESIGN)_$(1).toml
+$(2)_FOUR_STATE ?= overrange-four-state
 $(2)_SIGNOFF_RUN ?= build/signoff/$$(DESIGN)_$(1)
 
 .PHONY: $(1)-early $(1)-check-floorplan $(1)-checks $(1)-function $(1)-signoff
@@ -70,9 +73,9 @@ $(1)-check-floorplan: $$($(2))/placed.def $$($(2))/final.def
 $(1)-checks: $(1)-early $(1)-check-floorplan $(1)-check-flow $(1)-check-scan $(1)-check-cells $(1)-equiv $(1)-check-def
 
 # Model, cases and reset runs of the patched copy, and sign-off of its RTL and testbench with coverage and mutants
-$(1)-function: $$($(2)_DESIGN_JSON) overrange-four-state
-	cd $$(OVERRANGE_SRC) && $$(PYTHON) model/check_model.py
-	cd $$(OVERRANGE_SRC) && $$(PYTHON) tests/gen_cases.py --check
+$(1)-function: $$($(2)_DESIGN_JSON) $$($(2)_FOUR_STATE)
+	cd $$($$($(2)_SOURCE)_SRC) && $$(PYTHON) model/check_model.py
+	cd $$($$($(2)_SOURCE)_SRC) && $$(PYTHON) tests/gen_cases.py --check
 	signoff run $$($(2)_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(1)_function \
 	  -j $$(SIGNOFF_CORES)
 

@@ -5,7 +5,10 @@
 # PREFIX_CONFIG, PREFIX_RELEASE_LEF, PREFIX_SYNTH_SDC, PREFIX_FLOW_SDC, PREFIX_GATING_LIST, PREFIX_MODE_SDC (the
 # constraints of each mode, with % for the mode), PREFIX_SETUP_MARGIN, PREFIX_HOLD_MARGIN and PREFIX_SLEW_CEILING.
 # PREFIX_QUICKEN_ENDPOINTS and PREFIX_CLOCK_SKEW are passed to the recovery only where a release sets them.
+# PREFIX_SOURCE names the patched copy of the sources that the release builds from, OVERRANGE unless set.
 define derivative_flow
+
+$(2)_SOURCE ?= OVERRANGE
 
 # Stock flow with the release's settings and hooks
 $(2)_STAMPS = $$($(2))/stamps
@@ -29,8 +32,8 @@ $(1)-route: $$($(2)_RESULTS)/5_route.odb
 $(1)-gds: $$($(2))/final.gds $$($(2))/final.def
 
 # Stage stamps
-$$($(2)_STAMPS)/synth.hash: $$(OVERRANGE)/design.json FORCE
-	$$($(2)_STAMP) none $$@ $$(OVERRANGE_RTL) tools/synth.tcl tools/tools.mk $$($(2)_SYNTH_SDC)
+$$($(2)_STAMPS)/synth.hash: $$($$($(2)_SOURCE))/design.json FORCE
+	$$($(2)_STAMP) none $$@ $$($$($(2)_SOURCE)_RTL) tools/synth.tcl tools/tools.mk $$($(2)_SYNTH_SDC)
 $$($(2)_STAMPS)/floorplan.hash: $$($(2))/synth.v FORCE
 	$$($(2)_STAMP) floorplan $$@ $$< $$($(2)_RELEASE_LEF) "=$$($(2)_SETTINGS)" $$($(2)_FLOW_SDC) flow/rc.tcl \
 	  flow/lowpower/pins.tcl flow/lowpower/floorplan.tcl flow/lowpower/gating.tcl $$($(2)_GATING_LIST) \
@@ -44,10 +47,10 @@ $$($(2)_STAMPS)/route.hash: $$($(2)_RESULTS)/4_cts.odb FORCE
 
 # Synthesis of the patched RTL, with the script of release 1.0
 $$($(2))/synth.v: $$($(2)_STAMPS)/synth.hash
-	@test -n "$$(OVERRANGE_RTL)" || { echo "$(1): no RTL in $$(OVERRANGE_SRC)/rtl"; exit 1; }
+	@test -n "$$($$($(2)_SOURCE)_RTL)" || { echo "$(1): no RTL in $$($$($(2)_SOURCE)_SRC)/rtl"; exit 1; }
 	@mkdir -p $$($(2))/reports
-	@echo "$(1): synthesis of $$(words $$(OVERRANGE_RTL)) RTL files"
-	@$$(call run_synthesis,$$(DESIGN),$$(OVERRANGE_RTL),$$($(2)_SYNTH_SDC),$$@,$$($(2))/reports,$$($(2))/synth.log)
+	@echo "$(1): synthesis of $$(words $$($$($(2)_SOURCE)_RTL)) RTL files"
+	@$$(call run_synthesis,$$(DESIGN),$$($$($(2)_SOURCE)_RTL),$$($(2)_SYNTH_SDC),$$@,$$($(2))/reports,$$($(2))/synth.log)
 	@cat $$($(2))/reports/synth_units.txt
 
 # Floorplan with the released pins

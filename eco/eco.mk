@@ -1,8 +1,6 @@
 # Release 1.1 overrange flags, as an ECO on the routed 1.0 layout
 
 OVERRANGE = build/overrange
-OVERRANGE_SRC = $(OVERRANGE)/src
-OVERRANGE_STAMPS = $(OVERRANGE)/stamps
 OVERRANGE_PATCH ?= eco/overrange.patch
 
 # Sources that the patch may change, the documents, constraints and settings that design.json names, and the
@@ -10,36 +8,45 @@ OVERRANGE_PATCH ?= eco/overrange.patch
 OVERRANGE_COPIED = rtl model tb tests scripts doc constraints flow signoff tools
 OVERRANGE_INPUTS = $(sort design.json $(shell find $(OVERRANGE_COPIED) -type f -not -path '*/__pycache__/*'))
 
-# Read at run time, since the copy exists only once its stage has run
-OVERRANGE_RTL = $(sort $(shell ls $(OVERRANGE_SRC)/rtl/*.sv 2>/dev/null))
-
-.PHONY: overrange-src overrange-synth
-overrange-src: $(OVERRANGE)/design.json
+.PHONY: overrange-synth
 overrange-synth: $(OVERRANGE)/synth.v
 
-# Patched copy of the sources. The copy keeps its own design.json for its scripts, and sign-off reads a second one
-# whose paths lead into the copy from the project root.
-$(OVERRANGE_STAMPS)/src.hash: FORCE
-	$(STAMP) none $@ $(OVERRANGE_PATCH) eco/design_paths.py $(OVERRANGE_INPUTS)
+# Patched copy of the sources: $(eval $(call patched_source,NAME,PREFIX)), with the patches in PREFIX_PATCHES, applied
+# in order. The copy keeps its own design.json for its scripts, and sign-off reads a second one whose paths lead into the
+# copy from the project root.
+define patched_source
+
+$(2)_SRC ?= $$($(2))/src
+$(2)_STAMPS ?= $$($(2))/stamps
+$(2)_RTL = $$(sort $$(shell ls $$($(2)_SRC)/rtl/*.sv 2>/dev/null))
+
+.PHONY: $(1)-src
+$(1)-src: $$($(2))/design.json
+
+$$($(2)_STAMPS)/src.hash: FORCE
+	$$(STAMP) none $$@ $$($(2)_PATCHES) eco/design_paths.py $$(OVERRANGE_INPUTS)
 
 # Patch a scratch copy, then write into the copy only the files whose content changed and delete those that are gone.
 # A sign-off or bench run that reads the copy then never has its files rewritten or removed under it.
-OVERRANGE_SCRATCH = $(OVERRANGE)/src.new
-overrange_copy = echo "overrange: patching a copy of the sources" && rm -rf $(OVERRANGE_SCRATCH) && \
-  mkdir -p $(OVERRANGE_SCRATCH) && cp -r $(OVERRANGE_COPIED) design.json $(OVERRANGE_SCRATCH)/ && \
-  patch -p1 --no-backup-if-mismatch -d $(OVERRANGE_SCRATCH) < $(OVERRANGE_PATCH) && \
-  $(UPDATE_COPY) $(OVERRANGE_SCRATCH) $(OVERRANGE_SRC) && rm -rf $(OVERRANGE_SCRATCH) && \
-  $(PYTHON) eco/design_paths.py --copy $(OVERRANGE_SRC) --out $(OVERRANGE)/design.new.json && \
-  $(UPDATE_COPY) $(OVERRANGE)/design.new.json $(OVERRANGE)/design.json && rm -f $(OVERRANGE)/design.new.json
+$(1)_copy = echo "$(1): patching a copy of the sources" && rm -rf $$($(2))/src.new && mkdir -p $$($(2))/src.new && \
+  cp -r $$(OVERRANGE_COPIED) design.json $$($(2))/src.new/ && \
+  for patch in $$($(2)_PATCHES); do patch -p1 --no-backup-if-mismatch -d $$($(2))/src.new < $$$$patch || exit 1; done && \
+  $$(UPDATE_COPY) $$($(2))/src.new $$($(2)_SRC) && rm -rf $$($(2))/src.new && \
+  $$(PYTHON) eco/design_paths.py --copy $$($(2)_SRC) --out $$($(2))/design.new.json && \
+  $$(UPDATE_COPY) $$($(2))/design.new.json $$($(2))/design.json && rm -f $$($(2))/design.new.json
 
 # The marker is touched on every update, and design.json only when its content changes
-$(OVERRANGE_STAMPS)/src.copied: $(OVERRANGE_STAMPS)/src.hash
-	@test -f $(OVERRANGE_PATCH) || { echo "overrange: $(OVERRANGE_PATCH) is missing"; exit 1; }
-	@$(overrange_copy)
-	@touch $@
+$$($(2)_STAMPS)/src.copied: $$($(2)_STAMPS)/src.hash
+	@for patch in $$($(2)_PATCHES); do test -f $$$$patch || { echo "$(1): $$$$patch is missing"; exit 1; }; done
+	@$$($(1)_copy)
+	@touch $$@
 
-$(OVERRANGE)/design.json: $(OVERRANGE_STAMPS)/src.copied
-	@test -f $@ || { $(overrange_copy); }
+$$($(2))/design.json: $$($(2)_STAMPS)/src.copied
+	@test -f $$@ || { $$($(1)_copy); }
+endef
+
+OVERRANGE_PATCHES = $(OVERRANGE_PATCH)
+$(eval $(call patched_source,overrange,OVERRANGE))
 
 # Synthesis of the patched RTL, with the script and settings of release 1.0
 $(OVERRANGE_STAMPS)/synth.hash: $(OVERRANGE)/design.json FORCE

@@ -54,6 +54,15 @@ foreach entry $::sram_clock_pins {
   if {$leaf_buffer eq ""} {
     error "cts: leaf [$best getName] has no driver"
   }
+
+  # Feed a macro's own clock gate from that net in place of a buffer
+  set holder [$pin getInst]
+  if {[string match ICG* [[$holder getMaster] getName]]} {
+    $pin connect [[$leaf_buffer findITerm A] getNet]
+    puts "cts: [$holder getName] fed beside [$leaf_buffer getName]"
+    continue
+  }
+
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_buffer]]
   set clock_net [odb::dbNet_create $block sram_clock_[expr {$sram_buffer}]]
   $clock_net setSigType CLOCK

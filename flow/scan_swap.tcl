@@ -57,12 +57,26 @@ proc drop_unread {net} {
   }
 }
 
-# Hold every clock gate open through its test enable while scan_en is high
-set clock_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_gates $inst
+# Hold every clock gate open through its test enable while scan_en is high. A gate whose test enable the design ties
+# low is a macro's clock gate, which scan_en holds closed through its enable, and keeps its tie.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
   }
+  return 0
+}
+set clock_gates {}
+set closed_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_net [[$inst findITerm SE] getNet]
+  if {$test_net ne "NULL" && [tied_low $test_net]} {
+    incr closed_gates
+    continue
+  }
+  lappend clock_gates $inst
 }
 set gates 0
 foreach inst $clock_gates {
@@ -76,3 +90,6 @@ foreach inst $clock_gates {
   incr gates
 }
 puts "scan: $swapped flops swapped to scan flops, $gates clock gates on scan_en"
+if {$closed_gates} {
+  puts "scan: $closed_gates macro clock gates keep their test enable tied low"
+}

@@ -257,3 +257,6 @@ include eco/eco.mk eco/views.mk eco/checks.mk
 # Releases 1.2 and 1.3, laid out afresh
 include lowpower/flow.mk lowpower/views.mk lowpower/checks.mk
 include fast/flow.mk fast/views.mk fast/checks.mk
+
+# Release 1.4, the 1.55 GHz grade with gated SRAM clocks
+include sram_gating/flow.mk sram_gating/views.mk sram_gating/checks.mk

@@ -2,18 +2,14 @@
 # Testbench runs across the TAPS range
 
 import argparse
-import json
-import os
 import re
-import shutil
-import subprocess
 import sys
 import time
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from bench_build import ROOT, SourceError, find_sources, step
+
 SIZES = (3, 8)
 TESTS = ("workload", "switch", "corner")
 UPDATE_LIMIT = 15
@@ -49,22 +45,10 @@ def main():
     args.out = args.out.resolve()
 
     # Find the simulator and the sources
-    verilator = shutil.which("verilator")
-    if verilator is None:
-        print("BENCH RANGE FAIL: verilator is not on PATH, so no run can be made")
-        return 1
-    design = json.loads((ROOT / "design.json").read_text())
-    config = tomllib.loads((ROOT / "signoff" / "coypu_rcb.toml").read_text())
-    models = [name for macro in config.get("macro", []) for name in macro.get("model", [])]
-    sources = [ROOT / name for name in design["files"] + models + design["bench"]["files"]]
-    missing = [str(path) for path in sources if not path.exists()]
-    if missing:
-        print(f"BENCH RANGE FAIL: missing sources {missing}")
-        return 1
-    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    cells = sorted((flow_home / "platforms" / "asap7" / "verilog" / "stdcell").glob("asap7sc7p5t_SEQ_RVT_TT_*.v"))
-    if not cells:
-        print(f"BENCH RANGE FAIL: no sequential cell models of the kit under {flow_home}, for the clock gates")
+    try:
+        verilator, design, sources, cells = find_sources()
+    except SourceError as error:
+        print(f"BENCH RANGE FAIL: {error}")
         return 1
     period_ns = design["clocks"][0]["period_ns"]
     timescale = design["bench"].get("timescale", "1ns/1ps")
@@ -169,17 +153,6 @@ def run_size(taps, work, args, verilator, sources, cells, period_ns, timescale):
         print(f"TAPS = {taps}: test={test} {'pass' if passed else 'FAIL'} {reason}", flush=True)
         results.append((taps, test, passed, figures, reason))
     return results
-
-
-def step(command, log, timeout):
-    """Run one command into its log; False on a nonzero exit or a time-out."""
-    with open(log, "w") as stream:
-        try:
-            result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            stream.write(f"\ntimed out after {timeout} s\n")
-            return False
-    return result.returncode == 0
 
 
 def judge(test, log, finished):

@@ -225,3 +225,52 @@ of the detection stage. Every row below was fixed in the documents before the te
      - The set edge of ``REALIGNED`` was not defined while ``REF_DELAY`` changes with a strobe in the delay line.
      - The edge ``e + REF_DELAY + 2`` holds while ``REF_DELAY`` keeps one value from edge ``e`` on.
      - ``test=overrange_meeting`` keeps ``REF_DELAY`` at 13 in each trial
+
+Review of the macro clock gates
+-------------------------------
+
+The macro clock gates of release 1.4 (see "Macro clock gates" in :doc:`specification`) were reviewed from the
+specification, the interface document, the patch to the three wrappers and the layout scripts that carry the gates.
+A read in the first cycle after a core reset, a write and a read in neighbouring cycles, firmware next to training, two
+reads in a row and a read followed by a write, a scan shift and its return to func, and each reset alone in mid-traffic
+were worked through the gated wrappers edge by edge. The gate's enable, the macro inputs and the read path were timed
+on the first routed layout of the release at both corners. Every other case held. Short simulations of a gated bank
+beside the ungated one, and of the snapshot and log through a core reset, agreed with the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-25
+     - serious
+     - Each macro's gate is the kit's ICGx1, which the layout moves beside the macro in place of the clock buffer of
+       release 1.3. Into the macro's clock pin of 25 fF the Liberty gives it about 190 ps of delay and a transition of
+       about 380 ps at SS. That is over the 320 ps slew limit, longer than the 322 ps high phase at 645 ps, and outside
+       the 9 to 227 ps of clock slew that the macro's Liberty covers. On the routed layout all ten gates fail the slew
+       limit, and each macro is clocked about 190 ps after the registers around it. The read path keeps its setup, but
+       hold repair has to delay every macro input by that much, with several times the hold buffers of release 1.3.
+     - The layout swaps each macro's gate for one of four-fold drive or more when it moves the gate beside the macro.
+       ICGx5 gives about 65 ps of delay and a 75 ps transition into that pin, so the macro is clocked close to its
+       registers and the slew limit holds.
+     - The slew and hold checks of the release 1.4 sign-off configuration, and the clock arrival at each macro against
+       its registers on the routed layout
+   * - DR-26
+     - minor
+     - The specification says that the macros keep every word through a shift and that a scan test with capture cycles
+       can change words, which implies that a test without capture keeps them. The first ``clk`` edge after ``scan_en``
+       falls is clocked like a capture cycle, so a bank whose request enable holds a shifted 1 performs the shifted
+       access. The flops of the core reset synchronizer are scan flops too, so even with ``rst_n`` held low through the
+       whole test the reset takes hold only at the fourth edge, and until then the logic runs from its shifted state. A
+       last shift that leaves a capture running at record cycle 100 and the synchronizer out of reset writes capture
+       words into banks 4, 5 and 6 at the second, third and fourth edges.
+     - The specification states that only the shift keeps the words, that the edges after ``scan_en`` falls can write
+       words as a capture cycle can, and that the contents of every macro are undefined after any scan test. A tester
+       that must keep them holds ``rst_n`` low and loads, with its last shift, zeros into every macro request enable and
+       into the log's two request sources, and the reset state into the core reset synchronizer.
+     - ``scan_shift_return`` covers the return edge at each wrapper. The later edges need the whole core, and no run
+       covers them yet

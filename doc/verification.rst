@@ -441,6 +441,91 @@ once on a planted bad input.
      - The design description of the patched copy with the core clock at 645 ps
      - a clock port that the description does not have
 
+Macro clock gates
+-----------------
+
+Release 1.4 clocks each SRAM macro through its own clock gate (see "Macro clock gates" in the specification).
+``scripts/macro_gate_bench.py`` checks the three gated wrappers of the patched copy in ``build/sram_gating/src`` against
+the ungated wrappers of release 1.3 in ``rtl/``, whose modules it renames in a copy under ``build/macro_gate/``. The bench
+top, ``scripts/macro_gate_bench.sv``, drives all six wrappers from one request bus, so each gated wrapper and its
+reference see the same ``enable``, ``write_enable``, address, data and ``scan_en`` on every edge. The kit's clock gate cell
+is replaced by a behavioural model in the same file, whose latch follows ``ENA`` or ``SE`` while ``CLK`` is low and holds
+while it is high.
+
+The bench holds every cycle of a case to three checks, and every stored word to a fourth:
+
+- ``read_data`` of the gated wrapper equals that of the reference, until a case shifts.
+- ``read_data`` equals the word that a model of the specification expects, wherever that word is known.
+- The gated macro's clock pin sees exactly one rising edge in each cycle whose edge has ``enable`` high and ``scan_en``
+  low, and none in any other.
+- At the end of a case, and after the shift, each written word in the gated macro equals the model's, and so does each
+  word in the reference as long as it has not been shifted.
+
+The wrappers have no reset. A core reset reaches them as ``enable`` held low, so the bench models it that way and keeps
+the other request bits random while ``enable`` is low. Each case is a separate run of the same build, and it fails on any
+error line, on a missing result line for one of the three wrappers, and on a wrapper for which it checked nothing.
+
+.. list-table:: Cases of the macro clock gate bench
+   :header-rows: 1
+
+   * - Case
+     - Requests
+   * - ``first_read_after_reset``
+     - ``enable`` low from power-up, then a read on the first edge. Words written, ``enable`` held low for 1 to 40
+       cycles, and reads of those words and a write and read on the first edges after it
+   * - ``write_read_neighbours``
+     - Write then read and read then write on consecutive edges, of the same word, the neighbouring word and another one
+   * - ``firmware_training_neighbours``
+     - 8,000 random requests with 0 to 3 idle cycles between them, at addresses that often repeat
+   * - ``read_register_gate``
+     - Reads in a row, read then write then read, and reads separated by idle cycles or writes, so that ``read_data``
+       must hold between reads
+   * - ``scan_shift_return``
+     - Every word written, then 600 shift cycles with random request bits, a read of every word, 40 capture cycles
+       between stretches of shift, and a second read of every word. Each capture must clock the gated macro once
+   * - ``core_reset_mid_traffic``
+     - 80 stretches of random traffic, each cut by ``enable`` held low for 1, 2, 3 or up to 43 cycles and followed by an
+       access on the first edge after it
+
+Run it with ``python3 scripts/macro_gate_bench.py``. It builds the bench in Verilator with two jobs and runs the cases
+two at a time, and ``--simulator icarus`` runs the same cases in Icarus Verilog. Verilator starts every register and
+memory at zero and Icarus at unknown, and the bench compares four-state values, so both sides must agree either way.
+The script fails when the simulator is missing, when the patched copy is missing or has no macro clock gate, and when a
+reference wrapper already has one.
+
+With ``--seed 1``, the default, all six cases pass on the three wrappers in both simulators, in about 9 s with
+Verilator. The reference, which is clocked in shift, lost 114 of 256 words in ``sram_256x64``, 89 of 128 in
+``sram_128x64`` and 114 of 256 in ``sram_256x32`` over the 600 shift cycles. The bench reports this and does not fail on
+it. Seeds 2 to 6 also passed once in Verilator.
+
+``--bad-gate NAME`` plants a fault in copies of the three gated wrappers. The script then passes only when some case
+fails.
+
+.. list-table:: Planted faults of the macro clock gates
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Cases that fail
+   * - ``delayed_enable``
+     - The gate's enable passes through a register, so the macro is clocked one cycle late
+     - All six, on macro edges, ``read_data`` and stored words
+   * - ``scan_open``
+     - The gate's test enable is tied to ``scan_en``, as on the read register's gate
+     - ``scan_shift_return``, on macro edges in shift and lost words
+
+Two further faults were tried by hand and each failed all six cases: the ungated wrappers built in place of the gated
+ones (extra macro edges, and lost words in shift), and a clock gate model whose latch is also transparent while ``CLK``
+is high (edges in the wrong cycles and wrong read data).
+
+Weaknesses of this bench:
+
+- The clock gate cell is a zero-delay model, so the bench shows the wrapper's logic and not the cell's timing. The gate's
+  timing is left to the layout's timing checks.
+- It runs the wrappers alone. The order in which the snapshot, the tap store and the log clear their request enables in
+  a core reset is not simulated here, and rests on the top-level testbench and the units' RTL.
+- The shift stimulus is random and not the order of the real chains.
+
 Sign-off
 --------
 

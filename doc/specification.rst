@@ -504,10 +504,17 @@ memories, so a firmware access that the core has accepted is completed and its m
 
 While ``scan_en`` is high the macros are held off. Each request enable register is a scan flop, and with the macros
 clocked its shifted values would write words at random addresses, as they did up to release 1.3. Held off, the macros
-keep every word through a shift, and they draw no clock power in it. The macros are not in the chains, so scan coverage
-is the same either way. In a capture cycle ``scan_en`` is low, and a macro whose request enable holds a shifted 1 is
-clocked and performs the access that its request registers hold. A scan test with capture cycles can therefore change
-words, and a core reset must follow it before functional traffic, as after any scan test.
+keep every word through the shift itself, and they draw no clock power in it. The macros are not in the chains, so scan
+coverage is the same either way.
+
+Every edge with ``scan_en`` low clocks a macro whose request enable holds a 1, whether it is a capture edge or the first
+edge after the last shift. The macro then performs the access that its request registers hold. The core reset
+synchronizer is built of scan flops without an asynchronous reset, so a core reset takes hold only at the fourth edge
+after the shift, and until then the logic runs on from its shifted state and can issue further accesses, even with
+``rst_n`` held low. The memory contents are therefore undefined after any scan test, and a core reset must follow it
+before functional traffic. A tester that must keep the contents holds ``rst_n`` low and makes its last shift load 0
+into every macro request enable, into the two sources of the log's request enable (the training log write and the
+firmware log read) and into the core reset synchronizer's two flops and distribution register in their reset state.
 
 Commands
 --------

@@ -24,6 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[llength [$net getITerms]] != 2} {
       error "cts: the clock gate [$gate getName] of [$inst getName] drives more than its macro"
     }
+    if {[info exists ::env(MACRO_GATE_CELL)]} {
+      set master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+      if {$master eq "NULL"} {
+        error "cts: no cell $::env(MACRO_GATE_CELL)"
+      }
+      $gate swapMaster $master
+    }
     set pin_box [$pin getBBox]
     $gate setLocation [$pin_box xMin] [$pin_box yMin]
     set pin [$gate findITerm CLK]

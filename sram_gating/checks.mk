@@ -18,3 +18,26 @@ $(SRAM_GATING)/design.json: $(SRAM_COPY)/design.json scripts/design_clock.py
 # Reset runs of the gated copy in four states, by the copy's own script
 sram-gating-four-state: $(SRAM_COPY)/design.json
 	cd $(SRAM_COPY_SRC) && $(PYTHON) scripts/four_state_sim.py --out $(CURDIR)/$(SRAM_GATING_CHECKS)/four_state
+
+# Clock arrival at each SRAM and its gate, and the worst slack of the paths into and out of it, at SS and at FF, each in
+# a session of its own: $(call macro_paths_run,DATABASE,SPEF,OUT)
+macro_paths_run = mkdir -p $(3) && for corner in SS FF; do env LAYOUT_DB=$(1) MACRO_SPEF=$(2) MACRO_SDC=$(SRAM_GATING_FUNC_SDC) \
+  MACRO_CORNER=$$corner MACRO_LIBS="$$(case $$corner in SS) echo '$(strip $(call corner_libs,SS))';; \
+  FF) echo '$(strip $(call corner_libs,FF))';; esac)" \
+  $(call run_layout,flow/sram_gating/macro_paths.tcl,$(3)/$$corner.log) && grep -h "^macro_paths: " $(3)/$$corner.log || exit 1; done
+
+.PHONY: sram-gating-macro-paths fast-macro-paths
+sram-gating-macro-paths: $(SRAM_GATING)/6_final.odb $(SRAM_GATING)/6_final.spef
+	@$(call macro_paths_run,$(SRAM_GATING)/6_final.odb,$(SRAM_GATING)/6_final.spef,$(SRAM_GATING)/macros)
+
+fast-macro-paths: $(FAST)/6_final.odb $(FAST)/6_final.spef
+	@$(call macro_paths_run,$(FAST)/6_final.odb,$(FAST)/6_final.spef,$(FAST)/macros)
+
+# Gated wrappers beside those of release 1.3 in lockstep, and the same with a planted gate fault, which must fail
+.PHONY: sram-gating-gate-bench sram-gating-gate-bench-fault
+sram-gating-gate-bench: $(SRAM_COPY)/design.json
+	$(PYTHON) scripts/macro_gate_bench.py --gated-src $(SRAM_COPY_SRC) --out build/macro_gate
+
+sram-gating-gate-bench-fault: $(SRAM_COPY)/design.json
+	$(PYTHON) scripts/macro_gate_bench.py --gated-src $(SRAM_COPY_SRC) --out build/macro_gate --bad-gate delayed_enable
+	$(PYTHON) scripts/macro_gate_bench.py --gated-src $(SRAM_COPY_SRC) --out build/macro_gate --bad-gate scan_open

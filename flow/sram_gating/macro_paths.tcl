@@ -27,6 +27,26 @@ proc worst {pins property} {
   return [format %.1f $result]
 }
 
+# Count the hold buffers that the repair strung ahead of a macro's inputs, and the longest such string
+proc hold_buffers {inst} {
+  set count 0
+  set longest 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    set length 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+      incr length
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    incr count $length
+    set longest [expr {max($longest, $length)}]
+  }
+  return "$count longest $longest"
+}
+
 # Report each macro: its clock, the request paths into it, its read data out, and its clock gate if it has one
 set macros 0
 puts "macro_paths: corner $corner, arrival and slack in ps"
@@ -40,6 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set arrival [format %.1f [get_property $clock_pin arrival_max_rise]]
   set line "macro_paths: $name clock $arrival in setup [worst $inputs slack_max] hold [worst $inputs slack_min]"
   append line " out setup [worst $outputs slack_max] hold [worst $outputs slack_min]"
+  append line " hold buffers [hold_buffers $inst]"
 
   # Find the gate that drives the macro clock, if any
   set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]

@@ -337,3 +337,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 86,289 placed (1.3.1)
      - 27,958 (die)
      - r31_release_1_3_1.rst
+   * - r32
+     - release 1.4, enabled cycles of each SRAM in the workload (RTL simulation, whole run): 0.617% of the macro clock
+       cycles, an expected 67.7 mW against the goal of 80.0 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r32_sram_gating_enables.rst

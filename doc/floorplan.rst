@@ -363,3 +363,50 @@ share. The mean arrival at the registers fell from 289.5 to 248.7 ps at SS in si
 multiplier are clocked about 10 to 30 ps after the rest of their tap, and a tap's flops spread 19 to 33 ps (``make
 fast-clock-spread``); none of the five worst func setup paths at SS in sign-off runs through a tap. The placed cells fill 63.2% of the free rows
 at the kept outline, within the specification's 62 +- 2%, since 161 of the data gates are gone.
+
+Power of the gated SRAM clocks
+------------------------------
+
+Release 1.4 clocks each SRAM only in the cycles in which its wrapper's registered ``enable`` is high and ``scan_en`` is
+low, through a clock gate in the wrapper. The function at the ports does not change, so the macros are enabled in the
+same cycles as in 1.3. The SRAM Liberty charges 2.69 pJ for each clock cycle at the pin, rising and falling edge
+together, whether or not the memory is enabled, so on the free clock each macro draws 4.17 mW at 645 ps and the ten
+draw 41.7 mW of the 109.1 mW of release 1.3 (r30). Gated, a macro draws 2.69 pJ times its enabled cycles, divided by
+the run's cycles times 0.645 ns. Both counts come from the workload run that sign-off uses for power. Its configuration
+sets no power window, so you count over the whole run, 174,667 cycles. ``scripts/enabled_cycles.py`` counts them with a counter bound into each wrapper
+(r32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Enabled cycles
+     - Share
+     - Expected (mW)
+     - Free clock (mW)
+   * - Each snapshot bank
+     - 1,280
+     - 0.733%
+     - 0.031
+     - 4.171
+   * - Tap store
+     - 21
+     - 0.012%
+     - 0.001
+     - 4.171
+   * - Update log
+     - 512
+     - 0.293%
+     - 0.012
+     - 4.171
+   * - All ten
+     - 10,773
+     - 0.617%
+     - 0.257
+     - 41.705
+
+The gates save 41.45 mW, which leaves 67.65 mW. Each ``ICGx1`` adds at most 2.2 uW of internal power and 1.7 uW on
+its clock pin at 645 ps by its typical Liberty, about 0.04 mW for the ten, so release 1.4 is expected to draw about
+67.7 mW against its goal of 80.0 mW. The goal assumed that 70% of the SRAM clock power would go, and the count gives
+99.4%. In the gated copy each macro pin saw exactly its enabled edges in the same run. These figures rest on the
+abstract SRAM Liberty and are estimates, and the sign-off of the 1.4 layout will be compared with them.

@@ -4,7 +4,8 @@
 # the release's targets (NAME-gds) and messages, and PREFIX names its settings: the build folder PREFIX and
 # PREFIX_CONFIG, PREFIX_RELEASE_LEF, PREFIX_SYNTH_SDC, PREFIX_FLOW_SDC, PREFIX_GATING_LIST, PREFIX_MODE_SDC (the
 # constraints of each mode, with % for the mode), PREFIX_SETUP_MARGIN, PREFIX_HOLD_MARGIN and PREFIX_SLEW_CEILING.
-# PREFIX_QUICKEN_ENDPOINTS and PREFIX_CLOCK_SKEW are passed to the recovery only where a release sets them.
+# PREFIX_QUICKEN_ENDPOINTS, PREFIX_CLOCK_SKEW and PREFIX_SLEW_REPAIR are passed to the recovery only where a release
+# sets them.
 # PREFIX_SOURCE names the patched copy of the sources that the release builds from, OVERRANGE unless set.
 define derivative_flow
 
@@ -76,15 +77,17 @@ $$($(2)_RESULTS)/5_route.odb: $$($(2)_STAMPS)/route.hash
 # arcs slower under its case analysis than with scan_en free as in the flow's own constraints, so the recovery times
 # that mode.
 $(2)_FUNC_SDC = $$(subst %,func,$$($(2)_MODE_SDC))
-$(2)_POWER_SCRIPTS = flow/lowpower/power.tcl flow/lowpower/recover.tcl $$(if $$($(2)_CLOCK_SKEW),flow/lowpower/skew.tcl)
+$(2)_POWER_SCRIPTS = flow/lowpower/power.tcl flow/lowpower/recover.tcl $$(if $$($(2)_CLOCK_SKEW),flow/lowpower/skew.tcl) \
+  $$(if $$($(2)_SLEW_REPAIR),flow/lowpower/slew.tcl)
 $(2)_POWER_KNOBS = $$(strip $$($(2)_SETUP_MARGIN) $$($(2)_HOLD_MARGIN) $$($(2)_SLEW_CEILING) \
-  $$($(2)_QUICKEN_ENDPOINTS) $$($(2)_CLOCK_SKEW))
+  $$($(2)_QUICKEN_ENDPOINTS) $$($(2)_CLOCK_SKEW) $$($(2)_SLEW_REPAIR))
 $(1)_power = env POWER_INPUT=$$(1) POWER_OUTPUT=$$(2) POWER_REPORT=$$($(2))/reports/power_recovery.rpt \
   POWER_SDC=$$($(2)_FUNC_SDC) POWER_RC=flow/rc.tcl PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
   RCX_RULES=$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules POWER_SETUP_MARGIN=$$($(2)_SETUP_MARGIN) \
   POWER_HOLD_MARGIN=$$($(2)_HOLD_MARGIN) POWER_SLEW_CEILING=$$($(2)_SLEW_CEILING) DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
   $$(if $$($(2)_QUICKEN_ENDPOINTS),POWER_QUICKEN_ENDPOINTS=$$($(2)_QUICKEN_ENDPOINTS)) \
   $$(if $$($(2)_CLOCK_SKEW),POWER_CLOCK_SKEW=$$($(2)_CLOCK_SKEW)) \
+  $$(if $$($(2)_SLEW_REPAIR),POWER_SLEW_REPAIR=$$($(2)_SLEW_REPAIR)) \
   SLOW_LIBS='$$(strip $$(call corner_libs,SS))' FAST_LIBS='$$(strip $$(call corner_libs,FF))' \
   $$(call run_layout,flow/lowpower/power.tcl,$$($(2))/power.log) && grep -h "^power: " $$($(2))/power.log
 

@@ -21,5 +21,9 @@ SRAM_GATING_HOLD_MARGIN = 10
 SRAM_GATING_SLEW_CEILING = 200
 SRAM_GATING_QUICKEN_ENDPOINTS = 1
 SRAM_GATING_CLOCK_SKEW = 1
+# The hold repair put BUFx2 cells on the shared write data of the snapshot banks, each driving six macro pins over some
+# 140 um, and 14 of them came out of routing over the 0.32 ns slew limit at SS (r33). The recovery moves their
+# drivers to a lower threshold in place before it starts.
+SRAM_GATING_SLEW_REPAIR = 1
 
 $(eval $(call derivative_flow,sram_gating,SRAM_GATING))

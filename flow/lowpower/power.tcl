@@ -41,6 +41,11 @@ set_propagated_clock [all_clocks]
 set setup_routed [worst_slack -max -corner slow]
 set hold_routed [worst_slack -min -corner fast]
 set hold_floor [expr {min($hold_margin, $hold_routed)}]
+
+# Where asked, bring the pins over their slew limit under it by lower thresholds of their drivers
+if {[info exists ::env(POWER_SLEW_REPAIR)] && $::env(POWER_SLEW_REPAIR)} {
+  source [file join [file dirname [info script]] slew.tcl]
+}
 set faster {R L L SL}
 set quickened 0
 # Where asked, the capture flop of each such path moves down too, which shortens its setup time

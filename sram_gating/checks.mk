@@ -1,5 +1,6 @@
 # Own checks and sign-off of release 1.4
 
+SRAM_GATING_DEF_SUM ?= eco/release_1.4.md5
 SRAM_GATING_KEPT_OUTLINE = 1.3
 SRAM_GATING_DESIGN_JSON = $(SRAM_GATING)/design.json
 SRAM_GATING_FOUR_STATE = sram-gating-four-state
@@ -41,3 +42,9 @@ sram-gating-gate-bench: $(SRAM_COPY)/design.json
 sram-gating-gate-bench-fault: $(SRAM_COPY)/design.json
 	$(PYTHON) scripts/macro_gate_bench.py --gated-src $(SRAM_COPY_SRC) --out build/macro_gate --bad-gate delayed_enable
 	$(PYTHON) scripts/macro_gate_bench.py --gated-src $(SRAM_COPY_SRC) --out build/macro_gate --bad-gate scan_open
+
+# Enabled cycles of each SRAM in the workload, in the copies of 1.1 and 1.4, and the expected clock power once gated
+.PHONY: sram-gating-enables
+sram-gating-enables: $(OVERRANGE)/design.json $(SRAM_COPY)/design.json
+	$(PYTHON) scripts/enabled_cycles.py --design $(OVERRANGE)/design.json --gated-design $(SRAM_COPY)/design.json \
+	  --out $(SRAM_GATING)/enables

@@ -9,3 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))fast.mk
 # limit, and clocked the macros 170 ps after the registers. The four-fold SLVT gate gives 54 ps of slew and clocks them
 # about 28 ps later than the buffer of release 1.3 did (tap store, r33).
 export MACRO_GATE_CELL = ICGx4_ASAP7_75t_SL
+
+# Timing repair
+# The timing repairs after the tree and after global routing removed buffers on late paths and handed their loads to
+# the driver, which gave a clone 26 loads against the limit of 24 (r33). The repairs keep their buffers.
+export SKIP_BUFFER_REMOVAL = 1

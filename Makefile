@@ -143,20 +143,23 @@ SIGNOFF_CORES ?= 8
 function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# Continuous integration, on release 1.3: its function with coverage and mutants, the testbench across the TAPS range,
-# the full flow through routing, recovery and GDS, the early sign-off and every own check of the layout. The rebuilds
-# of releases 1.0, 1.1 and 1.2 run in make signoff.
-ci: fast-function overrange-bench-range fast-gds fast-checks
+# Continuous integration, on release 1.4: its function with coverage and mutants, the testbench across the TAPS range,
+# the unit bench of the gated SRAM wrappers, the full flow through routing, recovery and GDS, the early sign-off and
+# every own check of the layout, the equivalence proofs among them. The rebuilds of releases 1.0 to 1.3 run in make
+# signoff.
+ci: sram_gating-function overrange-bench-range sram-gating-gate-bench sram_gating-gds sram_gating-checks
 
-# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO, release 1.2 and release 1.3, each after
+# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO and releases 1.2, 1.3 and 1.4, each after
 # its views and own checks
 SIGNOFF_FLAGS ?=
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv bench-range overrange-views overrange-checks \
-  lowpower-views lowpower-checks fast-views fast-checks fast-design
+  lowpower-views lowpower-checks fast-views fast-checks fast-design sram_gating-views sram_gating-checks sram-gating-design \
+  sram-gating-gate-bench sram-gating-gate-bench-fault
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(OVERRANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(SRAM_GATING_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)

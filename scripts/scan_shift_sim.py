@@ -26,6 +26,8 @@ CELL_MODEL_FILES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP_LATCH = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
+MACRO = re.compile(r"^fakeram")
+TIE_LOW = re.compile(r"^TIELO")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)\b")
@@ -386,15 +388,40 @@ def trace_chain(netlist, index):
             return chain, faults
 
 
+def macro_clock_gate(netlist, name):
+    """A gate that clocks SRAM clock pins alone."""
+    loads = netlist.loads.get(netlist.cells[name]["pins"].get("GCLK"), [])
+    return bool(loads) and all(cell != "port" and MACRO.match(netlist.cells[cell]["master"]) for cell, _ in loads)
+
+
+def held_closed(netlist, name):
+    """A macro clock gate whose test enable is tied low and whose enable comes from a cell that reads scan_en."""
+    pins = netlist.cells[name]["pins"]
+    test_driver = netlist.drivers.get(pins.get("SE"))
+    if test_driver is None or not TIE_LOW.match(netlist.cells[test_driver[0]]["master"]):
+        return False
+    enable_driver = netlist.drivers.get(pins.get("ENA"))
+    if enable_driver is None:
+        return False
+    inputs = [net for pin, net in netlist.cells[enable_driver[0]]["pins"].items() if pin != enable_driver[1]]
+    return any(port_behind(netlist, net, False)[0] == SCAN_ENABLE for net in inputs)
+
+
 def check_clock_gates(netlist):
-    """Every clock gate must be held open by scan_en."""
+    """Every register clock gate must be held open by scan_en, and every macro clock gate held closed by it."""
     faults = []
     gates = [name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell["master"])]
+    macro_gates = 0
     for name in gates:
+        if macro_clock_gate(netlist, name):
+            macro_gates += 1
+            if not held_closed(netlist, name):
+                faults.append(f"macro clock gate {name} is not held closed by scan_en")
+            continue
         enable, inversions = port_behind(netlist, netlist.cells[name]["pins"].get("SE"), False)
         if enable != SCAN_ENABLE or inversions % 2:
             faults.append(f"clock gate {name} is not held open by scan_en")
-    return len(gates), faults
+    return len(gates), macro_gates, faults
 
 
 # Simulation
@@ -517,9 +544,9 @@ def run(args):
             f"inversions ({polarity}), {len(chain['latches'])} lockup latches, clocks {domains}, {state}")
         for fault in chain_faults[:5]:
             log(f"  {fault}")
-    gate_count, gate_faults = check_clock_gates(netlist)
+    gate_count, macro_gates, gate_faults = check_clock_gates(netlist)
     faults += gate_faults
-    log(f"{gate_count} clock gates, {gate_count - len(gate_faults)} held open by scan_en")
+    log(f"{gate_count} clock gates, {macro_gates} of them on SRAM clocks, {len(gate_faults)} not held as they must be")
 
     # Cover every scan flop once, with lengths within the spread
     on_chains = [name for chain in chains for name in chain["flops"]]

@@ -348,3 +348,24 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 
      - 
      - r32_sram_gating_enables.rst
+   * - r33
+     - release 1.4 layouts, seven attempts at 645 ps: gate drive, slew of hold buffers, register fanout after repair;
+       attempt 7 routed with every own check passing
+     - +15.0 (flow)
+     - 0
+     - +13.0 (flow, FF)
+     - 54 tracks at global route
+     - 0
+     - 75,555 synthesized, 88,225 placed
+     - 27,958 (die)
+     - r33_sram_gating_layouts.rst
+   * - r34
+     - whole sign-off of the 1.4 layout with --record: SIGNOFF PASS, 31 passed, 66.64 mW
+     - +12.4
+     - 0
+     - +12.2
+     - 54 tracks at global route
+     - 0
+     - 75,555 synthesized, 88,225 placed
+     - 27,958 (die)
+     - r34_sram_gating_signoff.rst

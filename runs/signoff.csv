@@ -63,3 +63,19 @@ coypu_rcb_overrange,setup_slack_ns,0.011954
 coypu_rcb_overrange,synth_cells,74170
 coypu_rcb_overrange,timed_endpoints,67465
 coypu_rcb_overrange,wire_length_um,460405
+coypu_rcb_sram_gating,bench_latency_cycles,14
+coypu_rcb_sram_gating,bench_train_cycles,1697
+coypu_rcb_sram_gating,bench_update_cycles,13
+coypu_rcb_sram_gating,cell_area_um2,13361.3
+coypu_rcb_sram_gating,core_area_um2,27373.7
+coypu_rcb_sram_gating,die_area_um2,27958.6
+coypu_rcb_sram_gating,excepted_endpoints,128
+coypu_rcb_sram_gating,exceptions,13
+coypu_rcb_sram_gating,hold_slack_ns,0.012242
+coypu_rcb_sram_gating,max_delays_ns,0.645
+coypu_rcb_sram_gating,period_ns,0.645
+coypu_rcb_sram_gating,power_mw,66.6376
+coypu_rcb_sram_gating,setup_slack_ns,0.012367
+coypu_rcb_sram_gating,synth_cells,75555
+coypu_rcb_sram_gating,timed_endpoints,68597
+coypu_rcb_sram_gating,wire_length_um,436744

@@ -257,8 +257,9 @@ beside the ungated one, and of the snapshot and log through a core reset, agreed
      - The layout swaps each macro's gate for one of four-fold drive or more when it moves the gate beside the macro.
        ICGx5 gives about 65 ps of delay and a 75 ps transition into that pin, so the macro is clocked close to its
        registers and the slew limit holds.
-     - The slew and hold checks of the release 1.4 sign-off configuration, and the clock arrival at each macro against
-       its registers on the routed layout
+     - The layout swaps each gate for ``ICGx4_ASAP7_75t_SL``. Sign-off's slew and hold checks pass on the 1.4 layout
+       (r34), and ``make sram-gating-macro-paths`` gives 49 to 55 ps from gate to macro pin at SS and each macro
+       clocked after the mean arrival at the registers (r33, r34)
    * - DR-26
      - minor
      - The specification says that the macros keep every word through a shift and that a scan test with capture cycles
@@ -272,5 +273,5 @@ beside the ungated one, and of the snapshot and log through a core reset, agreed
        words as a capture cycle can, and that the contents of every macro are undefined after any scan test. A tester
        that must keep them holds ``rst_n`` low and loads, with its last shift, zeros into every macro request enable and
        into the log's two request sources, and the reset state into the core reset synchronizer.
-     - ``scan_shift_return`` covers the return edge at each wrapper. The later edges need the whole core, and no run
-       covers them yet
+     - The specification now says so. ``scan_shift_return`` covers the return edge at each wrapper (``make
+       sram-gating-gate-bench``). The later edges need the whole core, and no run covers them

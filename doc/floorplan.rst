@@ -364,6 +364,68 @@ multiplier are clocked about 10 to 30 ps after the rest of their tap, and a tap'
 fast-clock-spread``); none of the five worst func setup paths at SS in sign-off runs through a tap. The placed cells fill 63.2% of the free rows
 at the kept outline, within the specification's 62 +- 2%, since 161 of the data gates are gone.
 
+Release 1.4 with gated SRAM clocks
+----------------------------------
+
+Release 1.4 lays the function of 1.3 out afresh with a clock gate in each SRAM wrapper, inside the outline, pins, macro
+row, keep-out and M8 and M9 mesh of 1.3, with the settings of 1.3 (``flow/sram_gating.mk`` includes ``flow/fast.mk``).
+The placed cells fill 64.0% of the free rows at the kept outline, within the specification's 62 +- 2% (r34).
+
+Macro clocks
+~~~~~~~~~~~~
+
+The macros stay off the tree as before, so that the tree builder balances the registers alone and no macro is clocked
+ahead of the logic that talks to it. Each macro's gate is taken off the tree with its macro and moved to the macro's
+clock pin (``flow/cts.tcl``). After the tree it is fed from the net that fed the macro's own buffer in 1.3, the input of
+the leaf buffer whose registers lie nearest, so the gate takes the place of that buffer (``flow/post_cts.tcl``).
+
+The macro clock pin loads 25 fF. The synthesized ``ICGx1_ASAP7_75t_R`` drove it with 0.39 ns of slew at SS, over the
+0.32 ns limit, and clocked the macros about 165 ps later than 1.3 did, so hold repair had to delay every macro input
+by as much (r33). The layout therefore swaps each gate for ``ICGx4_ASAP7_75t_SL`` as it moves it
+(``MACRO_GATE_CELL``). It takes 49 to 55 ps at SS from its clock pin to the macro's, and the macros are clocked
+after the registers around them. The gate and its enable shape the macro timing as follows (``make sram-gating-macro-paths``, flow timing at SS and FF on the routed layout of
+r34, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (r26 layout)
+     - 1.4 (r34 layout)
+   * - Macro clock arrival, SS
+     - 260.1 to 275.9
+     - 244.5 to 255.6
+   * - Mean arrival at the port registers, SS
+     - 248.7 (sign-off)
+     - 231.5
+   * - Request registers to macro pins, worst setup, SS
+     - 154.3
+     - 106.7
+   * - Request registers to macro pins, worst hold, FF
+     - 18.3
+     - 17.0
+   * - Macro read data to the read registers, worst setup, SS
+     - 292.9
+     - 256.9
+   * - Gate enable, worst setup at SS and hold at FF
+     - none
+     - 352.0 and 61.8
+   * - Hold buffers ahead of the macro inputs
+     - 304
+     - 667
+
+The gate makes the macro clock later against its own tree branch, which takes time from the read path into the read
+registers and gives it to the request paths, and the macro's setup time grows with the gate's slew. Both kinds of path
+keep over 100 ps at SS. The later clock asks for more hold delay at the macro inputs, and the hold repair put about
+twice the buffers of 1.3 there, some of them on the write data that all eight banks share. Routing left 14 of those
+buffers over the slew limit in one layout, so the recovery stage of 1.4 first moves the driver of any pin over its
+limit to a lower threshold in place (``flow/lowpower/slew.tcl``). The timing repairs also keep their buffers in 1.4
+(``SKIP_BUFFER_REMOVAL``), since removing them handed their loads to the driving registers and one clone reached 26
+loads.
+
+Each gate's enable is the request enable register of its unit, ANDed with the inverse of ``scan_en``, and its test
+enable is tied low, so the scan insertion leaves it alone (``flow/scan_swap.tcl``).
+
 Power of the gated SRAM clocks
 ------------------------------
 
@@ -410,3 +472,30 @@ its clock pin at 645 ps by its typical Liberty, about 0.04 mW for the ten, so re
 67.7 mW against its goal of 80.0 mW. The goal assumed that 70% of the SRAM clock power would go, and the count gives
 99.4%. In the gated copy each macro pin saw exactly its enabled edges in the same run. These figures rest on the
 abstract SRAM Liberty and are estimates, and the sign-off of the 1.4 layout will be compared with them.
+
+The sign-off of the 1.4 layout (r34) gave 66.64 mW. Its power report charges the ten macro clock pins 0.258 mW,
+0.0307 mW for each bank, 0.0005 mW for the tap store and 0.0123 mW for the log, which equals the count above to the
+third decimal. The whole block came in 1.0 mW under the expected 67.65 mW, since the new layout's clock network and
+logic draw less than those of 1.3.
+
+.. list-table:: Power of release 1.4 on the workload against 1.3, by group, mW (estimates)
+   :header-rows: 1
+
+   * - Group
+     - 1.3 (r27)
+     - 1.4 (r34)
+   * - Clock network
+     - 8.41
+     - 7.90
+   * - Registers
+     - 25.53
+     - 25.26
+   * - Logic
+     - 18.08
+     - 17.93
+   * - SRAMs
+     - 56.93
+     - 15.55
+   * - Total
+     - 108.95
+     - 66.64

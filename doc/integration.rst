@@ -10,8 +10,8 @@ Views
 
 ``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``,
 ``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``, ``make
-lowpower-views`` those of release 1.2 into ``build/lowpower/views/``, and ``make fast-views`` those of release 1.3
-into ``build/fast/views/``:
+lowpower-views`` those of release 1.2 into ``build/lowpower/views/``, ``make fast-views`` those of release 1.3
+into ``build/fast/views/``, and ``make sram_gating-views`` those of release 1.4 into ``build/sram_gating/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +46,9 @@ the delivered netlist and parasitics. The view fails on any warning or error whi
 matches nothing, and on any worst slack at SS or FF that differs from that of the source constraints on the layout.
 
 The abstract and the timing views are also kept under version control, those of 1.0 in ``views/``, those of 1.1 in
-``views/overrange/``, those of 1.2 in ``views/lowpower/`` and those of 1.3 in ``views/fast/``. ``make views-update``,
-``make overrange-views-update``, ``make lowpower-views-update`` and ``make fast-views-update`` copy them there from the
-build, and sign-off compares a clean rebuild with them, so run
+``views/overrange/``, those of 1.2 in ``views/lowpower/``, those of 1.3 in ``views/fast/`` and those of 1.4 in
+``views/sram_gating/``. ``make views-update``, ``make overrange-views-update``, ``make lowpower-views-update``, ``make
+fast-views-update`` and ``make sram_gating-views-update`` copy them there from the build, and sign-off compares a clean rebuild with them, so run
 them whenever a layout changes.
 
 Changes from release 1.0 to 1.1
@@ -107,6 +107,74 @@ level without a change to your floorplan or wiring.
      - 97.2 mW on the workload against 104.9 mW (estimates, r21 and r15), 7.7 mW less for each of the four
        instances: clock network 6.96 against 8.15 mW, registers 18.86 against 24.97 mW, logic 16.43 against 16.85 mW,
        SRAMs 54.97 mW in both
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 is release 1.3 with each SRAM clocked only in the cycles in which it is enabled. The ports, the function,
+the latency and the port budgets are those of 1.3, cycle for cycle, and the outline, pins and M8 and M9 mesh are
+unchanged, so it takes the place of 1.3 at the top level with new power and timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Power
+     - 66.64 mW on the workload against 109.1 mW for 1.3.1 (estimates, r34 and r30). The ten macro clock pins draw
+       0.26 mW against 41.7 mW, since each memory is enabled in under 1% of the workload's cycles. The clock network
+       takes 7.90 mW, the registers 25.26 mW, the logic 17.93 mW and the SRAMs 15.55 mW, of which 14.0 mW are the
+       specification's macro estimates
+   * - IR drop
+     - 1.67% on VDD and 1.53% on VSS with ideal supplies on the M9 pins (r34), which leaves 1.33% and 1.47% of the 3%
+       for the top level's grid, against 1.31% and 1.09% with 1.3
+   * - Macro clocks
+     - Each macro is clocked through a clock gate beside its clock pin, which passes only the edges at which the macro
+       is enabled. The macros are clocked 245 to 256 ps after ``clk`` at SS, after the mean arrival at the registers.
+       The macros are inside the block, so the top level sees no new clock or pin
+   * - Timing views
+     - ``views/sram_gating/``, a view of each mode at SS and FF with the pins and arcs of 1.3 and new values. The mean
+       clock arrival at the registers is 214.8 ps at SS and 135.7 ps at FF in the views, against 244.6 and 153.3 ps for
+       1.3 (sign-off at SS: 219.0 ps against 248.7 ps). Balance your tree to the insertion delay of the 1.4 views
+   * - Pins and abstract
+     - None. The 1.4 LEF equals that of 1.3 but for its first comment line, and sign-off's frozen check holds the die,
+       pin shapes, pin order, ports and the M8 and M9 mesh to the routed 1.3 layout
+   * - Netlist and layout
+     - A new placement of a new netlist: 75,555 cells synthesized, 88,225 placed, 355 clones of 276 registers, and
+       16.6% of the cells in SLVT
+   * - Scan
+     - Eight chains of 1,677 to 1,678 flops in a new order, so new patterns are needed
+   * - Memory contents in scan
+     - ``scan_en`` holds every macro's clock off, so a shift keeps every word. The first edge after a shift and each
+       capture edge clock a macro whose shifted request enable is 1, so the contents are undefined after a scan test.
+       To keep them, hold ``rst_n`` low and make the last shift load 0 into the macro request enables, the log's two
+       request sources and the core reset synchronizer (see "Macro clock gates" in :doc:`specification`). In 1.3 a
+       shift itself could write any word
+
+The port timing of 1.4 at 645 ps, read as for 1.0 below from the 1.4 views and the sign-off run of r34 (``make
+sram-gating-port-timing``), in ps:
+
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+Ports             Check  Pin, fF  Liberty, SS  Margin, SS  Sign-off, SS  Liberty, FF  Margin, FF  Sign-off, FF
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+Subband inputs    setup  0.9      -31.6        171.8       155.8         -43.5        262.7       256.1
+Subband inputs    hold   0.9      135.5        71.3        50.3          100.2        27.6        12.6
+Reference inputs  setup  0.9      -34.6        104.8       92.7          -43.7        192.9       187.3
+Reference inputs  hold   0.9      138.9        67.9        48.6          101.0        26.8        12.2
+Sample outputs    setup  1.0      431.3        103.5       101.1         235.5        220.3       220.0
+Sample outputs    hold   1.0      363.7        140.9       136.9         208.0        64.3        63.2
+Ring inputs       setup  1.7      588.9        4299.7      4306.9        262.3        4657.6      4662.0
+Ring inputs       hold   1.7      13.1         70.3        61.1          22.0         30.1        22.8
+Ring outputs      setup  0.7      384.3        4687.0      4682.4        188.3        4851.8      4849.7
+Ring outputs      hold   0.7      316.3        217.0       202.8         169.2        101.2       93.5
+================  =====  =======  ===========  ==========  ============  ===========  ==========  ============
+
+========  =========  ============  ========  =========  ============  ========
+Clock     Least, SS  Greatest, SS  Mean, SS  Least, FF  Greatest, FF  Mean, FF
+========  =========  ============  ========  =========  ============  ========
+clk       196.7      242.1         214.8     122.3      152.8         135.7
+ring_clk  84.8       94.2          91.3      56.5       62.1          60.1
+========  =========  ============  ========  =========  ============  ========
 
 Release 1.3.1
 -------------

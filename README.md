@@ -4,38 +4,73 @@ COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband osc
 ASAP7 hard macro. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a complex
 equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit output
 samples a cycle. An update engine trains the equalizer taps by exact normalized LMS over captured records, one update per
-reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and release 1.3 is the 1.55 GHz speed grade (645 ps), signed off as release 1.3.1.
-Release 1.3 holds about 86,300 placed cells and ten SRAM macros, and the digitizer ASIC carries four instances on one
+reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and releases 1.3 and 1.4 are the 1.55 GHz speed grade (645 ps).
+Release 1.4 holds about 88,200 placed cells and ten SRAM macros, and the digitizer ASIC carries four instances on one
 register ring.
 
-![Placed cells of coypu_rcb release 1.3 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_fast.png)
+![Placed cells of coypu_rcb release 1.4 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_sram_gating.png)
 
-Release 1.3 lays the function of release 1.1 out afresh at 645 ps inside the outline, pins and supply mesh of release
-1.2, so the top level changes only its clock and timing views. Its flow (`flow/fast.mk`, `fast/`) keeps the netlist of
-1.2, builds the clock tree of SLVT buffers, repairs at 645 ps, keeps 19 of the 180 data clock gates of 1.2, and on the
-routed layout lowers the threshold of capture flops and clock leaves on late paths before it recovers power.
+Release 1.4 is release 1.3 with each SRAM clocked only in the cycles in which it is enabled. A clock gate in each
+memory wrapper passes the macro's clock edge only when the registered request enable is high, and holds the macro off
+while `scan_en` is high (`eco/sram_gating.patch`, applied after `eco/overrange.patch`). The ports, the function and
+the port timing are those of 1.3 cycle for cycle, so the top level changes only its power and timing views. The block
+was laid out afresh at 645 ps inside the outline, pins and supply mesh of 1.3 (`flow/sram_gating.mk`, `sram_gating/`),
+with each gate moved beside its macro's clock pin and swapped for a four-fold SLVT gate, a slew repair by threshold on
+the routed layout, and timing repairs that keep their buffers (r33). Power fell from 109.1 to 66.6 mW, since the ten
+macro clock pins drew 41.7 mW on every cycle and each memory is enabled in under 1% of the workload's cycles (r32,
+r34).
 
-**Release 1.3.1 is signed off.** It is release 1.3 with the layout, netlist and views of 1.3 unchanged (the routed DEF
-is held to `eco/release_1.3.md5`), and a testbench that plans its ring traffic from the clock edges it sees (r29). The
-testbench of 1.3 had planned ring headers as if the ring and core periods kept a fixed ratio, and three of its eleven
-runs stopped on its own scheduling errors at 645 ps. With the fixed testbench all eleven pass at 645 ps, the three
-ring-timed runs pass at 41 core periods from 600 to 720 ps and from five ring clock offsets, and the whole sign-off of
-the 1.3 layout passes (r30):
+**Release 1.4 passes sign-off in the work tree** (r34, layout 6c8b31a8 held to `eco/release_1.4.md5`):
 
-    SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS coypu_rcb_sram_gating: 31 passed; not applicable: antenna, levels, record
 
-Release 1.3.1 is commit da158e1. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt the four
-releases, each routed DEF bit for bit its released one, and ended (r31):
+The release run of 1.4 from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` over all five configurations, had
+not ended when this README was written, so 1.4 is not yet a release (see "What is closed and open").
+
+Release 1.3.1 (commit da158e1) stays the released and signed-off 1.55 GHz grade: from a clean checkout of it, `make
+signoff SIGNOFF_FLAGS=--release` rebuilt the four releases, each routed DEF bit for bit its released one, and ended
+(r31):
 
     SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
     SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
     SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
     SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: lock, antenna, levels
 
-The clone had no locked files beside it, and `signoff lock` passed in the work tree.
-
 Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Release 1.2 (commit e63f280), release 1.1
-(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again with the fixed testbench in r31.
+(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again in r31.
+
+## Targets and results of release 1.4 (runs r32 to r34, layout of r33)
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +12.4 ps (func SS), +533.7 ps (shift SS) | r34, sign-off |
+| Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +12.2 ps (FF, both modes), +26.5 ps (TT), +39.4 ps (SS) | r34, sign-off |
+| Power on the workload | at most 80.0 mW | 66.6 mW, estimate: clock network 7.90, registers 25.26, logic 17.93, SRAMs 15.55 mW (1.3: 8.41, 25.53, 18.08, 56.93) | r34, sign-off and `make sram_gating-power` |
+| SRAM clock pins | each macro clocked only when enabled | 0.258 mW against 41.7 mW, as the enabled cycles predict (banks 0.733% of cycles each, tap store 0.012%, log 0.293%) | r32, r34 |
+| Testbench at 645 ps | every run passes, on the RTL and both netlists | 11 of 11 runs, 15 of 15 bench items, 22 of 22 gate-level items | r34, sign-off |
+| Gated wrappers beside those of 1.3 | six cases pass, planted gate faults fail | 6 of 6 cases, both faults caught | r34, own bench |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r34, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r34, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r34, testbench in sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.5% | r34, sign-off |
+| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | r34, sign-off |
+| Planted faults caught | all | 23 of 23 | r34, sign-off |
+| Static IR drop | 3% per rail | 1.67% VDD, 1.53% VSS (estimate) | r34, sign-off |
+| SLVT cells | at most 32% | 16.6% | r34, own check |
+| Register fanout after placement | at most 24 | 24, also on the routed layout | r34, own check |
+| Clones | from placed timing | 355 clones of 276 registers | r33, cloning report |
+| Tap and port clocks | reported | taps spread 23.1 to 31.9 ps, each multiplier 0.9 to 4.2 ps; port registers spread 9.7 ps (inputs) and 4.7 ps (outputs) at SS | r34 layout, `make sram_gating-clock-spread` |
+| Macro clocks | not ahead of their registers | 245 to 256 ps at SS, against a mean of 219.0 ps at the registers | r33, r34 |
+| Die area | at most 28,000 um2 | 27,958 um2 (203.04 x 137.70 um), as in 1.3 | r34, sign-off |
+| Utilization of the free rows | 62% | 64.0% placed, reported at the kept outline of 1.3 | r34 layout, own check |
+| Frozen 1.3 layout | pins, pin order, outline, ports, V7 to M9 | unchanged; the LEF equals 1.3's but for its first line | r34, sign-off |
+| Scan chains | 8, lengths within 10% | 1,677 to 1,678 flops | r33, own check |
+| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r34, own check and sign-off |
+| Router violations, DRC, LVS | none | none | r34, sign-off |
+| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | not ended yet | r35 |
+| Size | about 80,000 placed cells | 75,555 synthesized, 88,225 placed | r34, sign-off |
+
+Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 ## Targets and results of release 1.3.1 (commit da158e1, runs r29 to r31, layout of r26)
 
@@ -99,6 +134,24 @@ Power and IR drop rest on the SRAMs' typical-only timing and power views, so the
 
 ## What is closed and open
 
+Release 1.4 meets its power goal with 13.4 mW to spare and keeps every margin of 1.3 (r34). Its layout took seven
+attempts (r33): the synthesized gate was too weak for the 25 fF macro clock pin, so the flow swaps in a four-fold SLVT
+gate; the later macro clock asked for more hold delay at the macro inputs, and 14 hold buffers on the shared bank
+write data came out of routing over the slew limit, which the recovery stage now repairs by threshold in place; and
+the timing repairs' buffer removal gave a clone 26 loads, so the 1.4 flow keeps those buffers. The design review of
+the change (DR-25, DR-26) found the weak gate and that a scan test can change the memory words after the shift, which
+the specification now states.
+
+What 1.4 leaves open or trades:
+
+- The release run from a clean checkout (r35) had not ended when this was written, so 1.4 is signed off in the work
+  tree only.
+- The macros are clocked about 50 ps after the gate's clock pin, and the hold repair put 667 buffers ahead of the
+  macro inputs, against 304 in 1.3.
+- No run covers the edges between the end of a scan shift and the moment a core reset takes hold in the whole core
+  (DR-26). The unit bench covers the first edge at each wrapper.
+- The placed cells fill 64.0% of the free rows at the kept outline, the top of the specification's 62 +- 2% band.
+
 Release 1.3 closes timing at 645 ps after three attempts (r24, r25): the synthesis of 1.2 routed 14 ps better than one
 at 645 ps, which takes the clock as out of reach; the repair after the tree had read the constraints of 1.0 by a fixed
 path until the hook took those of the release; the capture flops and clock leaves of late paths moved by threshold gave
@@ -153,7 +206,7 @@ command cover is in `doc/verification.rst`.
 
 Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
 `logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
-cells. For release 1.3 (r26) these are 74,170, 74,072 and 86,289, for release 1.2 (r21) 74,170, 74,072 and 88,660, for
+cells. For release 1.4 (r34) these are 75,555, 75,424 and 88,225, for release 1.3 (r26) 74,170, 74,072 and 86,289, for release 1.2 (r21) 74,170, 74,072 and 88,660, for
 release 1.1 (r15) 74,170, 74,072 and 83,441, and for release 1.0 (r10 and r11) 73,311, 73,238 and 82,945.
 
 ## Using the repository
@@ -164,11 +217,18 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, on release 1.3: the patched copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps, testbench runs at `TAPS` = 3 and 8, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0, 1.1 and 1.2 run in `make signoff` |
+| `make ci` | The test command, on release 1.4: the gated copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps, testbench runs at `TAPS` = 3 and 8, the unit bench of the gated wrappers, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0 to 1.3 run in `make signoff` |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
-| `make signoff` | The whole sign-off of releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 1.4 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make sram_gating-gds` | Release 1.4: the copy with both patches in `build/sram_gating/src`, its synthesis, the flow of 1.3 with the pins of 1.3 and the macro clock gates beside their macros, slew repair and recovery, and GDS in `build/sram_gating/` |
+| `make sram_gating-views`, `make sram_gating-checks` | Release 1.4 hand-off views (`sram_gating-views-update` copies the LEF and Liberty into `views/sram_gating/`) and its own checks, as for 1.3, with the rebuilt DEF against `eco/release_1.4.md5` |
+| `make sram_gating-function` | Sign-off of the gated RTL and testbench at 645 ps with coverage and mutants |
+| `make sram-gating-gate-bench`, `make sram-gating-gate-bench-fault` | The gated wrappers beside those of 1.3 in lockstep, and the same with each planted gate fault, which must fail |
+| `make sram-gating-enables` | The enabled cycles of each SRAM in the workload and the expected gated clock power |
+| `make sram-gating-macro-paths`, `make fast-macro-paths` | Clock arrival at each SRAM and its gate, the worst slack into and out of it and its hold buffers, at SS and FF |
+| `make sram_gating-power`, `make sram_gating-clock-spread`, `make sram-gating-port-timing`, `make sram-gating-pictures` | Power by group and kind, clock arrival over the taps and port registers, port timing of the views, and the layout picture, for release 1.4 |
 | `make fast-gds` | Release 1.3: the netlist of 1.2 laid out at 645 ps with the pins of 1.2, an SLVT clock tree, threshold steps and recovery, and GDS in `build/fast/` |
 | `make fast-views` | Release 1.3 hand-off views, as for 1.2 (`fast-views-update` copies the LEF and Liberty into `views/fast/`) |
 | `make fast-checks` | Own checks of the 1.3 layout: early sign-off, floorplan, flow results at 645 ps, scan shift, cell mix and fanout, clone list, equivalence, and the rebuilt DEF against the released one (`fast-check-def`) |
@@ -188,7 +248,7 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 | `make overrange-views` | Release 1.1 hand-off views: GDS, LEF, netlist, SPEF, SDC of each mode and Liberty of each mode at SS and FF (`overrange-views-update` copies the LEF and Liberty into `views/overrange/`) |
 | `make overrange-checks` | Own checks of the ECO'd layout: flow results, scan shift, cell mix and fanout, floorplan, equivalence with the patched RTL, four-state run, and the rebuilt 1.0 DEF against r10's (`check-release-def`) |
 | `make overrange-pictures` | The picture of the 1.1 layout with the ECO's cells ringed |
-| `make clone-list`, `make lowpower-clone-list`, `make fast-clone-list` | Write the registers that the layout cloned into `signoff/coypu_rcb.clones.toml`, `signoff/coypu_rcb_lowpower.clones.toml` and `signoff/coypu_rcb_fast.clones.toml` |
+| `make clone-list`, `make lowpower-clone-list`, `make fast-clone-list`, `make sram_gating-clone-list` | Write the registers that the layout cloned into `signoff/coypu_rcb.clones.toml` and the release's own `signoff/coypu_rcb_*.clones.toml` |
 | `make pictures` | The layout pictures by unit in `doc/` |
 | `make port-timing` | The timing views' port arcs against the last sign-off run, for `doc/integration.rst` |
 | `make model` | The reference model's self-check |
@@ -206,13 +266,14 @@ during a sign-off run leaves that run's inputs alone. `build/` may be a link to 
 | `model/` | Bit-exact reference model in Python and its self-check |
 | `tb/`, `tests/` | Top-level testbench, the list of open items (`tb/pending`), its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC, with those of release 1.3 at 645 ps named `coypu_rcb_fast_*` |
-| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings that releases 1.2 and 1.3 share in `flow/derivative.mk`, those of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/`, and those of release 1.3 in `flow/fast.mk` and `flow/fast/` |
+| `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings that releases 1.2 and 1.3 share in `flow/derivative.mk`, those of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/`, those of release 1.3 in `flow/fast.mk` and `flow/fast/`, and those of release 1.4 in `flow/sram_gating.mk` and `flow/sram_gating/` |
 | `scripts/` | Own checks (floorplan, flow results, scan shift, cell mix and fanout, four-state run, TAPS range) and report helpers |
-| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/`, of 1.2 in `views/lowpower/` and of 1.3 in `views/fast/` |
+| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/`, of 1.2 in `views/lowpower/`, of 1.3 in `views/fast/` and of 1.4 in `views/sram_gating/` |
 | `derivative/` | Make rules shared by the releases after 1.0: the stages of a release laid out afresh, the hand-off views, and the own checks and sign-off, which each release fills in with its settings |
-| `eco/` | Release 1.1: the patch on the 1.0 sources, the ECO script and its make stages, the settings of its views and checks, and the sums of every released routed DEF |
+| `eco/` | The patches on the 1.0 sources (the overrange flags of 1.1 and the macro clock gates of 1.4), the make rule of a patched copy, the 1.1 ECO script and its make stages, the settings of its views and checks, and the sums of every released routed DEF |
 | `lowpower/` | Release 1.2: the settings of its stages, views, own checks and sign-off, and its gating survey |
 | `fast/` | Release 1.3: the settings of its stages, views, own checks and sign-off, its design description at 645 ps, budget and port timing |
-| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO, of 1.2 and of 1.3, the locked limits and the lists of cloned registers |
+| `sram_gating/` | Release 1.4: its gated copy, the settings of its stages, views, own checks and sign-off, and its macro reports, unit bench and enabled-cycle count |
+| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of 1.4, the locked limits and the lists of cloned registers |
 | `tools/` | Everything that names a tool of the flow |
 | `runs/` | Run table and a record of each run that decided something |

@@ -39,6 +39,28 @@ then passed, and on a copy of the routed netlist with one bank gate's test enabl
      macro clock gate u_snapshot.u_bank_0.u_macro_gate.u_cell is not held closed by scan_en
    SCAN FAIL: 1 faults
 
+The clock gating checks of the ten macro gates, the setup and hold of each gate's enable against its clock, hold in
+both modes at both corners (``make sram-gating-macro-paths``, flow timing on the routed layout, worst of the ten, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - func
+     - +352.0
+     - +130.4
+     - +485.5
+     - +61.8
+   * - shift
+     - +4383.5
+     - +130.4
+     - +4676.6
+     - +61.8
+
 Worst paths
 -----------
 

@@ -20,19 +20,20 @@ $(SRAM_GATING)/design.json: $(SRAM_COPY)/design.json scripts/design_clock.py
 sram-gating-four-state: $(SRAM_COPY)/design.json
 	cd $(SRAM_COPY_SRC) && $(PYTHON) scripts/four_state_sim.py --out $(CURDIR)/$(SRAM_GATING_CHECKS)/four_state
 
-# Clock arrival at each SRAM and its gate, and the worst slack of the paths into and out of it, at SS and at FF, each in
-# a session of its own: $(call macro_paths_run,DATABASE,SPEF,OUT)
-macro_paths_run = mkdir -p $(3) && for corner in SS FF; do env LAYOUT_DB=$(1) MACRO_SPEF=$(2) MACRO_SDC=$(SRAM_GATING_FUNC_SDC) \
-  MACRO_CORNER=$$corner MACRO_LIBS="$$(case $$corner in SS) echo '$(strip $(call corner_libs,SS))';; \
-  FF) echo '$(strip $(call corner_libs,FF))';; esac)" \
-  $(call run_layout,flow/sram_gating/macro_paths.tcl,$(3)/$$corner.log) && grep -h "^macro_paths: " $(3)/$$corner.log || exit 1; done
+# Clock arrival at each SRAM and its gate, and the worst slack of the paths into and out of it, in both modes at SS and
+# at FF, each in a session of its own: $(call macro_paths_run,DATABASE,SPEF,OUT,MODE_SDC) with % for the mode
+macro_paths_run = mkdir -p $(3) && for mode in func shift; do for corner in SS FF; do env LAYOUT_DB=$(1) MACRO_SPEF=$(2) \
+  MACRO_SDC=$(subst %,$$mode,$(4)) MACRO_CORNER="$$mode $$corner" \
+  MACRO_LIBS="$$(case $$corner in SS) echo '$(strip $(call corner_libs,SS))';; FF) echo '$(strip $(call corner_libs,FF))';; esac)" \
+  $(call run_layout,flow/sram_gating/macro_paths.tcl,$(3)/$${mode}_$$corner.log) && \
+  grep -h "^macro_paths: " $(3)/$${mode}_$$corner.log || exit 1; done; done
 
 .PHONY: sram-gating-macro-paths fast-macro-paths
 sram-gating-macro-paths: $(SRAM_GATING)/6_final.odb $(SRAM_GATING)/6_final.spef
-	@$(call macro_paths_run,$(SRAM_GATING)/6_final.odb,$(SRAM_GATING)/6_final.spef,$(SRAM_GATING)/macros)
+	@$(call macro_paths_run,$(SRAM_GATING)/6_final.odb,$(SRAM_GATING)/6_final.spef,$(SRAM_GATING)/macros,$(SRAM_GATING_MODE_SDC))
 
 fast-macro-paths: $(FAST)/6_final.odb $(FAST)/6_final.spef
-	@$(call macro_paths_run,$(FAST)/6_final.odb,$(FAST)/6_final.spef,$(FAST)/macros)
+	@$(call macro_paths_run,$(FAST)/6_final.odb,$(FAST)/6_final.spef,$(FAST)/macros,$(FAST_MODE_SDC))
 
 # Gated wrappers beside those of release 1.3 in lockstep, and the same with a planted gate fault, which must fail
 .PHONY: sram-gating-gate-bench sram-gating-gate-bench-fault

@@ -313,7 +313,10 @@ against the figure that r32 expected from the enabled cycles:
      - 41.705
      - 41.447
 
-The clock pins draw what the enabled cycles predict, to the third decimal. The whole block draws 66.64 mW against
+Sign-off's power run annotated the workload activity on 335,736 pins and listed none as unannotated. Each macro clock
+pin carries the gated rate: 2.27e7 transitions a second at each bank (1,280 enabled cycles in the 112.66 us run, two
+edges each), 3.73e5 at the tap store and 9.09e6 at the log, against 3.10e9 at ``clk``. The clock pins draw what the
+enabled cycles predict, to the third decimal. The whole block draws 66.64 mW against
 the 67.65 mW that r32 expected from 1.3's 109.1 mW. The rest of the difference lies in the new layout: 0.51 mW less in
 the clock network, where the tree no longer drives the macro clock pins on every edge, and 0.42 mW less in registers
 and logic. The ten ``ICGx4_ASAP7_75t_SL`` gates draw 0.013 mW.

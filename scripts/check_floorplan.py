@@ -453,10 +453,35 @@ def check_scan_enable(report, layout):
                     todo.append(pin_nets[(component, "Y")])
             else:
                 reached.add((component, pin))
-    wanted = {(name, "SE") for name, c in components.items() if re.match(r"^(SDFH|ICG)", c["master"])}
+
+    # A gate that clocks SRAM pins alone is held closed in shift: its test enable is tied low and scan_en reaches the
+    # cell that drives its enable
+    def driver(net):
+        return next((c for c, p in connections.get(net, []) if c != "PIN" and p in OUTPUT_PINS), None)
+
+    macro_gates, closed = [], []
+    for name, c in components.items():
+        if not c["master"].startswith("ICG"):
+            continue
+        loads = [(l, p) for l, p in connections.get(pin_nets.get((name, "GCLK")), []) if l != name]
+        if not loads or not all(l != "PIN" and components[l]["master"].startswith("fakeram") for l, _ in loads):
+            continue
+        macro_gates.append(name)
+        test_driver = driver(pin_nets.get((name, "SE")))
+        enable_driver = driver(pin_nets.get((name, "ENA")))
+        if (test_driver and components[test_driver]["master"].startswith("TIELO") and enable_driver
+                and any(c == enable_driver for c, _ in reached)):
+            closed.append(name)
+
+    wanted = {(name, "SE") for name, c in components.items()
+              if re.match(r"^(SDFH|ICG)", c["master"]) and name not in macro_gates}
     missing = sorted(wanted - reached)
     report.check(not missing, f"scan_en reaches {len(wanted) - len(missing)} of {len(wanted)} scan and clock-gate enables"
                               + (f", not {missing[0][0]}" if missing else ""))
+    if macro_gates:
+        open_gates = sorted(set(macro_gates) - set(closed))
+        report.check(not open_gates, f"scan_en holds {len(closed)} of {len(macro_gates)} SRAM clock gates closed"
+                                     + (f", not {open_gates[0]}" if open_gates else ""))
     report.check(widest <= SCAN_ENABLE_FANOUT, f"scan_en tree drives at most {widest} pins a net,"
                                                f" limit {SCAN_ENABLE_FANOUT}")
 

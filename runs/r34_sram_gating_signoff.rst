@@ -61,6 +61,22 @@ both modes at both corners (``make sram-gating-macro-paths``, flow timing on the
      - +4676.6
      - +61.8
 
+The floorplan check missed in the same way, on the first CI run of the 1.4 flow: it counted the macro gates among the
+enables that ``scan_en`` must reach. It now holds each of them to be closed, with its test enable tied low and
+``scan_en`` reaching the cell that drives its enable, and reports them apart. On the 1.4 layout, and on a copy of the
+placed DEF with one gate's test enable taken off its tie:
+
+.. code-block:: text
+
+   check_floorplan: ok    scan_en reaches 13531 of 13531 scan and clock-gate enables
+   check_floorplan: ok    scan_en holds 10 of 10 SRAM clock gates closed
+
+   check_floorplan: MISS  scan_en holds 9 of 10 SRAM clock gates closed, not u_snapshot.u_bank_0.u_macro_gate.u_cell
+
+With both checks changed, ``make sram_gating-checks`` passed on the layout: the early sign-off, the floorplan of the
+placed and routed layout, the flow results in both modes, the clone list, the scan shift of all eight chains, the cell
+mix and fanout, both equivalence proofs and the DEF against ``eco/release_1.4.md5``.
+
 Worst paths
 -----------
 

@@ -493,7 +493,8 @@ memory at zero and Icarus at unknown, and the bench compares four-state values, 
 The script fails when the simulator is missing, when the patched copy is missing or has no macro clock gate, and when a
 reference wrapper already has one.
 
-With ``--seed 1``, the default, all six cases pass on the three wrappers in both simulators, in about 9 s with
+With ``--seed 1``, the default, all six cases pass on the three wrappers in both simulators (r34, and in CI by ``make
+sram-gating-gate-bench``), in about 9 s with
 Verilator. The reference, which is clocked in shift, lost 114 of 256 words in ``sram_256x64``, 89 of 128 in
 ``sram_128x64`` and 114 of 256 in ``sram_256x32`` over the 600 shift cycles. The bench reports this and does not fail on
 it. Seeds 2 to 6 also passed once in Verilator.

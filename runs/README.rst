@@ -369,3 +369,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 75,555 synthesized, 88,225 placed
      - 27,958 (die)
      - r34_sram_gating_signoff.rst
+   * - r35
+     - release run of 1.0 to 1.4 from a clean clone, stopped before its end: every DEF bit for bit, SIGNOFF PASS on
+       1.0, 1.1 and 1.2 with --release
+     - +12.0, +12.0, +13.1
+     - 0
+     - +12.0, +12.2, +11.6
+     - 
+     - 0
+     - 88,225 placed (1.4)
+     - 27,958 (die)
+     - r35_release_1_4_run.rst

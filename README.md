@@ -24,8 +24,10 @@ r34).
 
     SIGNOFF PASS coypu_rcb_sram_gating: 31 passed; not applicable: antenna, levels, record
 
-The release run of 1.4 from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` over all five configurations, had
-not ended when this README was written, so 1.4 is not yet a release (see "What is closed and open").
+The release run of 1.4 from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` over all five configurations,
+rebuilt every routed DEF bit for bit and passed 1.0, 1.1 and 1.2, but had not reached the end when this work was
+committed (r35), so 1.4 is not yet a release (see "What is closed and open"). The CI command passed on a clean checkout
+with an empty HOME in 24 minutes, with the 1.4 flow and its own checks.
 
 Release 1.3.1 (commit da158e1) stays the released and signed-off 1.55 GHz grade: from a clean checkout of it, `make
 signoff SIGNOFF_FLAGS=--release` rebuilt the four releases, each routed DEF bit for bit its released one, and ended
@@ -67,7 +69,7 @@ Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Rele
 | Scan chains | 8, lengths within 10% | 1,677 to 1,678 flops | r33, own check |
 | Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r34, own check and sign-off |
 | Router violations, DRC, LVS | none | none | r34, sign-off |
-| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | not ended yet | r35 |
+| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | all five DEFs bit for bit; 1.0, 1.1 and 1.2 pass; 1.3 and 1.4 not reached before the run stopped | r35 |
 | Size | about 80,000 placed cells | 75,555 synthesized, 88,225 placed | r34, sign-off |
 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
@@ -144,8 +146,8 @@ the specification now states.
 
 What 1.4 leaves open or trades:
 
-- The release run from a clean checkout (r35) had not ended when this was written, so 1.4 is signed off in the work
-  tree only.
+- The release run from a clean checkout (r35) stopped before the sign-off of 1.3 and 1.4, so 1.4 is signed off in the
+  work tree only, and the release run must be made again.
 - The macros are clocked about 50 ps after the gate's clock pin, and the hold repair put 667 buffers ahead of the
   macro inputs, against 304 in 1.3.
 - No run covers the edges between the end of a scan shift and the moment a core reset takes hold in the whole core

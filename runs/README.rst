@@ -370,11 +370,11 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 27,958 (die)
      - r34_sram_gating_signoff.rst
    * - r35
-     - release run of 1.0 to 1.4 from a clean clone, stopped before its end: every DEF bit for bit, SIGNOFF PASS on
-       1.0, 1.1 and 1.2 with --release
-     - +12.0, +12.0, +13.1
+     - release run of 1.0 to 1.4 from a clean clone of 3e602e9: every DEF bit for bit, SIGNOFF PASS on all five
+       configurations with --release
+     - +12.0, +12.0, +13.1, +15.9, +12.4
      - 0
-     - +12.0, +12.2, +11.6
+     - +12.0, +12.2, +11.6, +16.0, +12.2
      - 
      - 0
      - 88,225 placed (1.4)

@@ -1,9 +1,9 @@
-r35 Release 1.4: release run from a clean checkout, not ended
-=============================================================
+r35 Release 1.4: release run from a clean checkout
+=================================================
 
 A clean clone of this repository ran ``make signoff SIGNOFF_FLAGS=--release`` in an empty build folder, with the
 sign-off runs on 14 threads. It started at 16:06 on commit 889e48d and was stopped and resumed three times in the same
-clone, each time after ``git pull``, since the make rules reuse every stage whose inputs' content is unchanged:
+clone, each time after ``git pull``, and ended at 19:38 with exit 0, since the make rules reuse every stage whose inputs' content is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +42,14 @@ The own checks of all five layouts passed, every equivalence proof EQUIVALENT wi
    SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
    SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
    SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS coypu_rcb_sram_gating: 31 passed; not applicable: lock, antenna, levels
 
-The runs of 1.3 and 1.4 had not ended when this work was committed, and the run stopped with it, so release 1.4 has
-no release run yet. The same command must run again from a clean checkout of the commit that names 1.4. The shared
-rules, the flow scripts and the scan and floorplan checks that 1.4 changed rebuilt 1.0 to 1.3 bit for bit and passed
-their own checks, and 1.0, 1.1 and 1.2 passed sign-off with them.
+With ``--release`` nothing may be open, ``tb/pending`` holds only its locked row, and the record check held each
+configuration's figures to ``runs/signoff.csv``, 1.4's to the rows of r34. The clone had no locked files beside it, so
+lock was not applicable there; ``signoff lock`` passed in the work tree. Release 1.4 is commit 3e602e9, the commit of
+the clone's last resume. The shared rules, the flow scripts and the scan and floorplan checks that 1.4 changed rebuilt
+1.0 to 1.3 bit for bit and passed their own checks and sign-off with them.
 
 The CI command ran on a second clean clone of 3e602e9 with an empty HOME and passed in 1,416 s: the function of 1.4
 with coverage and mutants, the testbench at both ends of the TAPS range, the unit bench of the gated wrappers, the

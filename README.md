@@ -20,28 +20,25 @@ the routed layout, and timing repairs that keep their buffers (r33). Power fell 
 macro clock pins drew 41.7 mW on every cycle and each memory is enabled in under 1% of the workload's cycles (r32,
 r34).
 
-**Release 1.4 passes sign-off in the work tree** (r34, layout 6c8b31a8 held to `eco/release_1.4.md5`):
-
-    SIGNOFF PASS coypu_rcb_sram_gating: 31 passed; not applicable: antenna, levels, record
-
-The release run of 1.4 from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` over all five configurations,
-rebuilt every routed DEF bit for bit and passed 1.0, 1.1 and 1.2, but had not reached the end when this work was
-committed (r35), so 1.4 is not yet a release (see "What is closed and open"). The CI command passed on a clean checkout
-with an empty HOME in 24 minutes, with the 1.4 flow and its own checks.
-
-Release 1.3.1 (commit da158e1) stays the released and signed-off 1.55 GHz grade: from a clean checkout of it, `make
-signoff SIGNOFF_FLAGS=--release` rebuilt the four releases, each routed DEF bit for bit its released one, and ended
-(r31):
+**Release 1.4 is signed off.** It is commit 3e602e9. In a clean clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release`, started at 889e48d and resumed at 3e602e9 after two fixes to the own checks, rebuilt the five
+releases, each routed DEF bit for bit its released one (1.4's held to
+`eco/release_1.4.md5`), and ended (r35):
 
     SIGNOFF PASS coypu_rcb: 30 passed; not applicable: lock, frozen, antenna, levels
     SIGNOFF PASS coypu_rcb_overrange: 31 passed; not applicable: lock, antenna, levels
     SIGNOFF PASS coypu_rcb_lowpower: 31 passed; not applicable: lock, antenna, levels
     SIGNOFF PASS coypu_rcb_fast: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS coypu_rcb_sram_gating: 31 passed; not applicable: lock, antenna, levels
 
+The clone had no locked files beside it, and `signoff lock` passed in the work tree. The CI command passed on a clean
+checkout of the same commit with an empty HOME in 24 minutes, with the 1.4 flow and its own checks.
+
+Release 1.3.1 (commit da158e1) stays released and signed off as the 1.55 GHz grade with free SRAM clocks (r31).
 Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Release 1.2 (commit e63f280), release 1.1
-(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again in r31.
+(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again in r35.
 
-## Targets and results of release 1.4 (runs r32 to r34, layout of r33)
+## Targets and results of release 1.4 (commit 3e602e9, runs r32 to r35, layout of r33)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -69,7 +66,7 @@ Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Rele
 | Scan chains | 8, lengths within 10% | 1,677 to 1,678 flops | r33, own check |
 | Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r34, own check and sign-off |
 | Router violations, DRC, LVS | none | none | r34, sign-off |
-| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | all five DEFs bit for bit; 1.0, 1.1 and 1.2 pass; 1.3 and 1.4 not reached before the run stopped | r35 |
+| Release run | SIGNOFF PASS with `--release` on every configuration from a clean checkout | 1.0, 1.1, 1.2, 1.3.1 and 1.4 pass, DEFs bit for bit | r35 |
 | Size | about 80,000 placed cells | 75,555 synthesized, 88,225 placed | r34, sign-off |
 
 Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
@@ -146,8 +143,6 @@ the specification now states.
 
 What 1.4 leaves open or trades:
 
-- The release run from a clean checkout (r35) stopped before the sign-off of 1.3 and 1.4, so 1.4 is signed off in the
-  work tree only, and the release run must be made again.
 - The macros are clocked about 50 ps after the gate's clock pin, and the hold repair put 667 buffers ahead of the
   macro inputs, against 304 in 1.3.
 - No run covers the edges between the end of a scan shift and the moment a core reset takes hold in the whole core

@@ -1,10 +1,10 @@
 COYPU-RCB specification
 =======================
 
-COYPU-RCB recombines the two subbands of one oscilloscope input channel into a single stream of 5.9 GS/s and equalizes each
-subband with complex taps that it trains itself. It is one flat hard macro on ASAP7 (level ``coypu_rcb``), clocked at
-1.475 GHz (0.678 ns) at SS, 0.63 V, 100 C. The digitizer ASIC carries four instances, one per input channel, joined by a
-daisy-chained register ring.
+COYPU-RCB recombines the two subbands of one oscilloscope input channel into a single stream of 5.9 GS/s and equalizes
+each subband with complex taps that it trains itself. It is one flat hard macro on ASAP7 (level ``coypu_rcb``), clocked
+at 1.475 GHz (0.678 ns) at SS, 0.63 V, 100 C, and at 1.55 GHz (0.645 ns) in releases 1.3 and later. The digitizer ASIC
+carries four instances, one per input channel, joined by a daisy-chained register ring.
 
 The RTL is frozen at commit 9e53ca9 with ``TAPS = 7``, and the outline with it: a die of 203.04 x 137.70 um
 (27,958 um2) with the core at (0.54, 1.08) to (202.50, 136.62) um. ``TAPS`` was set from two routed placements of the
@@ -230,6 +230,9 @@ the same cycle, that is, a strobe registered with sample ``k`` pairs its referen
 sample always has ``P = 0``, so at every reference instant the recombined phase-0 output is
 ``+(eq0_i + eq1_i)`` of that sample, a tap-weighted sum of subband inputs alone.
 
+``REF_DELAY`` selects a tap of the strobe's shift register. A strobe that is inside the delay when ``REF_DELAY`` changes
+therefore pairs with the sample at its old delay, at its new delay, at both or at neither.
+
 Snapshot word
 ~~~~~~~~~~~~~
 
@@ -256,11 +259,13 @@ Snapshot word
 Capture
 ~~~~~~~
 
-The capture command waits for the next delayed strobe and starts on the following cycle. It then writes one word on every
+The capture command waits for the first delayed strobe that pairs with the sample loaded one edge before the edge that
+performs the command, or with any later sample, and starts on the following cycle. It then writes one word on every
 cycle for 2,048 cycles. Record cycle ``t`` (0 to 2047) goes to bank ``t mod 8``, word ``t div 8``, so eight consecutive
 cycles can be read in one cycle. With strobes every 16 cycles the references sit at record cycles 15, 31 and so on up to
-2,047, and the regressor window of every update lies inside the record. A capture clears ``STATUS.RECORD_VALID`` when it starts and sets it when the
-last word is written. A capture waits for a strobe indefinitely; a core reset ends it.
+2,047, and the regressor window of every update lies inside the record. A capture clears ``STATUS.RECORD_VALID`` on the
+edge that performs the command and sets it when the last word is written. A capture waits for a strobe indefinitely; a
+core reset ends it.
 
 Update engine
 -------------
@@ -358,8 +363,9 @@ are ``W = 1024 * 2**8`` on the real part of tap 0 of both subbands and zero else
 End of a run
 ~~~~~~~~~~~~
 
-After update 127, the upper 12 bits of the trained taps are written to the tap set ``TRAIN_CONFIG.TARGET_SET``. The new set
-becomes active only when firmware selects it. ``STATUS.TRAIN_DONE`` is then set and ``UPDATES`` reads 128.
+After update 127, the upper 12 bits of the trained taps are written to the tap set ``TRAIN_CONFIG.TARGET_SET``. Words
+``TAPS`` to 7 of that set keep their contents. The new set becomes active only when firmware selects it.
+``STATUS.TRAIN_DONE`` is then set and ``UPDATES`` reads 128.
 
 Update log
 ~~~~~~~~~~
@@ -375,7 +381,7 @@ Update log
      - ``e[29:10]``, the upper 20 bits of the error
    * - ``2 j``
      - 11:0
-     - stamp, clk cycles from cycle 0 of the run to this update's write-back, modulo 4096
+     - stamp, clk cycles from cycle 0 of the run to the write-back of this update's last tap group, modulo 4096
    * - ``2 j + 1``
      - 31:0
      - ``step[45:14]``, the upper 32 bits of the step (zero for a zero step)
@@ -467,10 +473,10 @@ estimate.
      - Two words for each update of the last run
 
 A tap word holds tap ``i`` of both subbands: sb0 real in bits 11:0, sb0 imaginary in 23:12, sb1 real in 35:24 and sb1
-imaginary in 47:36. Bits 63:48 are written as zero and ignored on reads. Only words 0 to ``TAPS-1`` of a set are used.
-The snapshot banks are written by capture and by firmware, and read by training and by firmware. The tap store is read by
-the set switch, by a training run that loads its start set, and by firmware, and it is written by training and by firmware.
-The update log is written by training and read by firmware.
+imaginary in 47:36. Bits 63:48 are stored as zero, whatever firmware writes, and read as zero. Only words 0 to
+``TAPS-1`` of a set are used. The snapshot banks are written by capture and by firmware, and read by training and by
+firmware. The tap store is read by the set switch, by a training run that loads its start set, and by firmware, and it
+is written by training and by firmware. The update log is written by training and read by firmware.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -549,7 +555,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 0.678 ns in func, 10 ns in shift
+     - 0.678 ns in func (0.645 ns in releases 1.3 and later), 10 ns in shift
      - Data path, update engine, memories, registers
    * - ``ring_clk``
      - 10 ns in both modes
@@ -561,11 +567,20 @@ domain. The ring node reaches them through a four-phase request and acknowledge 
 request's write flag, address and data are held stable from before the request rises until the acknowledge is seen, and
 the response's status and data from before the acknowledge rises until the request falls.
 
+The node raises its request on the ``ring_clk`` edge after the one that loads the request's data word. The core performs
+the access, and samples the register that a read returns, on the sixth ``clk`` edge after that ``ring_clk`` edge, where
+a ``clk`` edge that coincides with it counts as the first, or one edge later as the synchronizer resolves. The outcome
+of a ``STATUS`` write or read that meets a flag event, and the effect of ``REF_DELAY`` and of each command, count from
+this edge.
+
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low and asynchronous at the pin. Each passes
 through two synchronizer flops and one distribution register in its own clock domain and is then used as a synchronous
-reset. The clock must run during a reset. The domain is in reset from the third rising edge after its pin falls up to and
+reset. The clock must run during a reset. The domain is in reset from the fourth rising edge after its pin falls up to and
 including the third rising edge after it rises, and its logic takes its first input at the fourth rising edge after the pin
 rises.
+
+``ring_clk`` may start after ``clk``. The data path runs while ``ring_clk`` is stopped, and the ring node works once
+``ring_clk`` runs and a ring reset has been applied with it running.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

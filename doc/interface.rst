@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south
-     - Core clock, 1.475 GHz in func, 100 MHz in shift
+     - Core clock, 1.475 GHz in func (1.55 GHz in releases 1.3 and later), 100 MHz in shift
    * - ``rst_n``
      - in
      - 1
@@ -167,6 +167,10 @@ Statuses
    * - ERROR
      - Unknown address, write to a read-only register, unknown command value, or training without a record; nothing was done
 
+A request that is refused for two reasons gets ERROR ahead of BUSY when the error is an unknown address, a write to a
+read-only register, a ``COMMAND`` value of 0, a ``MEM_COMMAND`` value of 0 or 3, ``MEM_SELECT`` at 3 or a write to the
+log. A training command without a record is refused with BUSY while a command runs.
+
 Registers
 ---------
 
@@ -211,7 +215,7 @@ All registers are 16 bits wide and live in the ``clk`` domain. Unlisted bits rea
      - ``COMMAND``
      - WO
      -
-     - [1:0] command: 1 capture, 2 train, 3 select set; [7:4] set for select. Value 0 is an ERROR
+     - [1:0] command: 1 capture, 2 train, 3 select set; [7:4] set for select. Value 0 is an ERROR. Reads as 0
    * - 0x06
      - ``ACTIVE_SET``
      - RO
@@ -226,17 +230,19 @@ All registers are 16 bits wide and live in the ``clk`` domain. Unlisted bits rea
      - ``MEM_SELECT``
      - RW
      - 0
-     - [1:0] memory: 0 snapshot, 1 tap store, 2 update log
+     - [1:0] memory: 0 snapshot, 1 tap store, 2 update log. With 3, a ``MEM_COMMAND`` is an ERROR
    * - 0x09
      - ``MEM_ADDR``
      - RW
      - 0
-     - [10:0] address. Snapshot: record cycle ``t`` (bank ``t mod 8``, word ``t div 8``). Tap store: [6:0]. Log: [7:0]
+     - [10:0] address. Snapshot: record cycle ``t`` (bank ``t mod 8``, word ``t div 8``). Tap store: [6:0]. Log: [7:0].
+       The access ignores the bits above
    * - 0x0A
      - ``MEM_COMMAND``
      - WO
      -
-     - [1:0]: 1 read the word into ``MEM_RDATA``, 2 write ``MEM_WDATA`` to the word. A write to the log is an ERROR
+     - [1:0]: 1 read the word into ``MEM_RDATA``, 2 write ``MEM_WDATA`` to the word. Values 0 and 3 and a write to the
+       log are an ERROR. Reads as 0
    * - 0x0C to 0x0F
      - ``MEM_WDATA0`` to ``MEM_WDATA3``
      - RW

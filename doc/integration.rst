@@ -268,10 +268,10 @@ and 1.10% on VSS.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.475 GHz in func (1.55 GHz in release 1.3) and 100 MHz in shift. ``ring_clk`` runs at 100 MHz and is
-asynchronous to ``clk`` in func. In shift the tester drives both clocks in phase. The port budgets count from the mean
-clock arrival at the port registers, so the top must balance its clock to the block's insertion delay, which the timing
-views give.
+``clk`` runs in func at 1.475 GHz (678 ps) in releases 1.0 to 1.2 and at 1.55 GHz (645 ps) in releases 1.3 and later,
+and at 100 MHz in shift. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk`` in func. In shift the tester drives
+both clocks in phase. The port budgets count from the mean clock arrival at the port registers, so the top must balance
+its clock to the block's insertion delay, which the timing views give.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pin and synchronized inside, so a reset must last at least three edges
 of its clock, with the clock running. Each can be asserted alone (see :doc:`specification`).

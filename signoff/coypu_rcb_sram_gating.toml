@@ -47,11 +47,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 mode = "func"
 workload = "test=workload,cases=cases"
 
-# Lockup latches where a scan chain passes from clk to ring_clk
+# Lockup latches where a scan chain passes from ring_clk to clk
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold the last clk bit of a chain for half a cycle, so the first ring_clk flop after it sees no race in shift"
+reason = "lockup latches hold the last ring_clk bit of a chain for half a cycle, so the first clk flop after it sees no race in shift"
 
 # Crossings between clk and ring_clk
 [[crossing]]

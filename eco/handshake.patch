@@ -51,7 +51,7 @@
    end
 --- a/tb/coypu_rcb_tb.sv
 +++ b/tb/coypu_rcb_tb.sv
-@@ -1774,6 +1774,101 @@
+@@ -1774,6 +1774,111 @@
      end
    endtask
  
@@ -72,9 +72,12 @@
 +    int answered_ok;
 +    int performed_before;
 +    real header_time;
++    real first_enter;
++    real first_leave;
 +    real second_enter;
 +    real second_leave;
 +    real worst_reset;
++    real lag;
 +    load_eq("main", "a");
 +    start_up();
 +    hold_strobes();
@@ -105,6 +108,12 @@
 +            repeat (k + 1) @(negedge ring_clk);
 +            ring_access(1'b1, REG_MU_SHIFT, value, 1'b1, answered, status, data);
 +          end
++          begin
++            wait (core_in_reset);
++            wait (!core_in_reset);
++            first_enter = core_enter_time;
++            first_leave = core_leave_time;
++          end
 +        join
 +        while (core_in_reset) wait_cycles(1);
 +        header_time = request_time;
@@ -117,10 +126,11 @@
 +        end
 +        if (status == RING_RESET) begin
 +          answered_reset++;
-+          if (header_time - second_leave > worst_reset) worst_reset = header_time - second_leave;
-+          if (!reset_allowed())
-+            fail($sformatf("reset pair %0d: write answered RESET with its header %0.3f ns after the core left reset",
-+                           combination, header_time - second_leave));
++          lag = header_time - (second_enter <= response_time ? second_leave : first_leave);
++          if (lag > worst_reset) worst_reset = lag;
++          if (lag >= RESET_WINDOW)
++            fail($sformatf("reset pair %0d: write answered RESET with its header %0.3f ns after the core left its last reset",
++                           combination, lag));
 +        end else if (status == RING_OK) begin
 +          answered_ok++;
 +        end else begin
@@ -153,7 +163,7 @@
    // Ring reset alone, in mid-traffic
    task automatic test_ring_reset();
      bit answered;
-@@ -2816,6 +2911,7 @@
+@@ -2816,6 +2921,7 @@
        "overrange": test_overrange();
        "overrange_reset": test_overrange_reset();
        "overrange_meeting": test_overrange_meeting();
@@ -161,7 +171,7 @@
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
-@@ -2847,6 +2943,7 @@
+@@ -2847,6 +2953,7 @@
        "workload", "capture_phase", "overrange", "overrange_meeting": limit_us = 220.0;
        "corner": limit_us = 180.0;
        "core_reset": limit_us = 150.0;

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--start", type=Path, required=True, help="DEF of the layout before the ECO")
     parser.add_argument("--final", type=Path, required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--report", type=Path, help="file to write the figures to")
+    parser.add_argument("--renamed", type=Path, help="file of cells that the ECO renamed, one 'old new' pair a line")
     args = parser.parse_args()
     try:
         log(f"reading {args.start} and {args.final}")
@@ -67,6 +68,19 @@ def main():
     except (OSError, ValueError) as error:
         log(f"FAIL: {error}")
         return 1
+
+    # Follow the cells that the ECO renamed, each of which must keep its master and place
+    renamed = 0
+    if args.renamed:
+        for line in args.renamed.read_text().splitlines():
+            if not line.strip():
+                continue
+            old, new = line.split()
+            if old not in start_cells or new not in final_cells or new in start_cells or old in final_cells:
+                log(f"FAIL: {old} renamed {new} is not one cell of the start under a new name")
+                return 1
+            start_cells[new] = start_cells.pop(old)
+            renamed += 1
 
     # Compare the cells, fillers apart
     figures = Counter()
@@ -97,7 +111,7 @@ def main():
 
     lines = [
         f"Cells added {figures['logic_added']}, removed {figures['logic_removed']}, moved {figures['logic_moved']}, "
-        f"resized {figures['logic_resized']}",
+        f"resized {figures['logic_resized']}" + (f", renamed {renamed}" if args.renamed else ""),
         f"Fill, decap and tap cells added {figures['fill_added']}, removed {figures['fill_removed']}, "
         f"moved {figures['fill_moved']}",
         f"Nets added {added_nets}, removed {removed_nets}, with other wiring {rerouted}",

@@ -143,23 +143,24 @@ SIGNOFF_CORES ?= 8
 function: model cases four-state
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# Continuous integration, on release 1.4: its function with coverage and mutants, the testbench across the TAPS range,
+# Continuous integration, on release 1.5: its function with coverage and mutants, the testbench across the TAPS range,
 # the unit bench of the gated SRAM wrappers, the full flow through routing, recovery and GDS, the early sign-off and
-# every own check of the layout, the equivalence proofs among them. The rebuilds of releases 1.0 to 1.3 run in make
+# every own check of the layout, the equivalence proofs among them. The rebuilds of releases 1.0 to 1.4 run in make
 # signoff.
-ci: sram_gating-function overrange-bench-range sram-gating-gate-bench sram_gating-gds sram_gating-checks
+ci: handshake-function overrange-bench-range sram-gating-gate-bench handshake-gds handshake-checks
 
-# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO and releases 1.2, 1.3 and 1.4, each after
-# its views and own checks
+# Whole sign-off from a clean checkout, of release 1.0, the release 1.1 ECO and releases 1.2 to 1.5, each after its
+# views and own checks
 SIGNOFF_FLAGS ?=
 signoff: gds check-floorplan check-flow check-scan check-cells four-state equiv bench-range overrange-views overrange-checks \
   lowpower-views lowpower-checks fast-views fast-checks fast-design sram_gating-views sram_gating-checks sram-gating-design \
-  sram-gating-gate-bench sram-gating-gate-bench-fault
+  sram-gating-gate-bench sram-gating-gate-bench-fault handshake-views handshake-checks handshake-design
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(OVERRANGE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(SRAM_GATING_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(HANDSHAKE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Layout pictures by unit, small for the README and large for the floorplan document
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -263,3 +264,6 @@ include fast/flow.mk fast/views.mk fast/checks.mk
 
 # Release 1.4, the 1.55 GHz grade with gated SRAM clocks
 include sram_gating/flow.mk sram_gating/views.mk sram_gating/checks.mk
+
+# Release 1.5, release 1.4 with the four-phase core reset indication
+include handshake/flow.mk handshake/views.mk handshake/checks.mk

@@ -1,0 +1,1 @@
+c68017af456381da116523d771bd8f9e  build/handshake/final.def

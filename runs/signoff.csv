@@ -31,6 +31,22 @@ coypu_rcb_fast,setup_slack_ns,0.015899
 coypu_rcb_fast,synth_cells,74170
 coypu_rcb_fast,timed_endpoints,68390
 coypu_rcb_fast,wire_length_um,438681
+coypu_rcb_handshake,bench_latency_cycles,14
+coypu_rcb_handshake,bench_train_cycles,1697
+coypu_rcb_handshake,bench_update_cycles,13
+coypu_rcb_handshake,cell_area_um2,13362.1
+coypu_rcb_handshake,core_area_um2,27373.7
+coypu_rcb_handshake,die_area_um2,27958.6
+coypu_rcb_handshake,excepted_endpoints,128
+coypu_rcb_handshake,exceptions,13
+coypu_rcb_handshake,hold_slack_ns,0.012836
+coypu_rcb_handshake,max_delays_ns,0.645
+coypu_rcb_handshake,period_ns,0.645
+coypu_rcb_handshake,power_mw,66.6401
+coypu_rcb_handshake,setup_slack_ns,0.012367
+coypu_rcb_handshake,synth_cells,71702
+coypu_rcb_handshake,timed_endpoints,68602
+coypu_rcb_handshake,wire_length_um,436757
 coypu_rcb_lowpower,bench_latency_cycles,14
 coypu_rcb_lowpower,bench_train_cycles,1697
 coypu_rcb_lowpower,bench_update_cycles,13

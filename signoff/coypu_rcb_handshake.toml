@@ -84,13 +84,12 @@ to = ["u_ring_node.response_status_held", "u_ring_node.response_data_held"]
 reason = "response fields are held stable while the acknowledge is high, and the node loads them only after the synchronized acknowledge rises"
 
 # Routed release 1.4 layout, which the ECO keeps but for one new flop and five gates beside the reset indication, and
-# the indication register's name
+# the indication register's name. The new flop is a new sink of the tree, and the renamed register a moved cell and sink.
 [frozen]
 start = "build/sram_gating/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_registers.indication_owed*", "u_registers.owed_*", "u_registers.indication_due", "u_registers.indication_held",
-  "u_registers.reset_indication*"]
+except = ["u_registers.indication_owed*", "u_registers.reset_indication*"]
 reason = "The four-phase reset indication is patched into the routed release 1.4 layout, which keeps its pins, ports, cells, clock tree and the grid above M7. The owed flag is a new sink of the core clock tree, on the leaf of the indication register. The indication register keeps its place and master under the name that synthesis now gives it, since it lost its synchronous reset."
 
 # Size of the ECO: one flop and five gates, and at most one repair buffer each, so 12 cells; the six new nets, the

@@ -315,7 +315,8 @@ The core runs one command at a time, and every meeting of requests on one resour
    * - Subband traffic during capture or training
      - Not affected
    * - Write to ``REF_DELAY`` during capture
-     - Accepted; the rest of the record pairs references with the new delay
+     - Accepted. Strobes that enter the delay after the write pair at the new delay, and a strobe already inside it
+       pairs at its old delay, at its new delay, at both or at neither
    * - A write of 1 to a sticky ``STATUS`` bit on the edge at which its event sets it (release 1.1 flags, ``REALIGNED``,
        ``TRAIN_DONE``)
      - The bit stays set. A write of 0 to the bit never changes it

@@ -575,9 +575,9 @@ this edge.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low and asynchronous at the pin. Each passes
 through two synchronizer flops and one distribution register in its own clock domain and is then used as a synchronous
-reset. The clock must run during a reset. The domain is in reset from the fourth rising edge after its pin falls up to and
-including the third rising edge after it rises, and its logic takes its first input at the fourth rising edge after the pin
-rises.
+reset. The clock must run during a reset, and a reset must last at least three edges of it. The domain is in reset from
+the fourth rising edge after its pin falls up to and including the third rising edge after it rises, and its logic takes
+its first input at the fourth rising edge after the pin rises.
 
 ``ring_clk`` may start after ``clk``. The data path runs while ``ring_clk`` is stopped, and the ring node works once
 ``ring_clk`` runs and a ring reset has been applied with it running.
@@ -591,18 +591,22 @@ in reset, ``out_valid`` is low and the subband and reference inputs are ignored.
 
 The filter delay lines and pipeline registers have no reset. While the core is in reset the input valid bits are held low,
 so zeros enter the filters, and a reset of at least 16 ``clk`` cycles leaves every filter history at zero. After a shorter
-reset the first 16 valid outputs may still hold samples and products from before the reset. Every control state is
-defined after a reset of any length.
+reset the first 16 valid outputs may still hold samples and products from before the reset. A core reset must last at
+least three ``clk`` edges (see "Clocks and resets"), and every control state is defined after such a reset, however soon
+it follows another.
 
-The core raises a reset indication when it enters reset and holds it, after the reset, until the ring node has acknowledged
-it through its own handshake. While the indication is raised the core accepts no request, and the ring node answers every
-request for the core with the status RESET and drops any request it has open. After the indication falls, the core accepts a
-request only once it has seen the request low. A command cut by a core reset is therefore never performed after the reset,
-and the RESET status tells firmware that all core state is at its reset value. A short reset that no ``ring_clk`` edge
-samples is caught the same way, because the indication outlasts it. The one exception is a memory write that reached an
-SRAM just before the reset. The SRAM keeps it, although the answer is RESET, so firmware repeats such a write, which does
-no harm. A request that reaches the node less than eight
-``ring_clk`` cycles after the core leaves reset may still be answered with RESET. Any later one is performed.
+The core tells the ring node of each reset by a reset indication, which follows a four-phase handshake with the node's
+acknowledge. The core raises the indication when it enters reset, or, if the acknowledge of an earlier indication is still
+high, once that acknowledge has fallen. It holds the indication, after the reset, until it sees the acknowledge high, and
+then lowers it. From the reset until the node has acknowledged the indication the core accepts no request. While the node
+sees the indication raised it answers every request for the core with the status RESET and drops any request it has open.
+A request reaches the node, and is open there, from the ``ring_clk`` edge at which the node takes its header. After the
+indication falls, the core accepts a request only once it has seen the request low. A command cut by a core reset is
+therefore never performed after the reset, and the RESET status tells firmware that all core state is at its reset value.
+A short reset that no ``ring_clk`` edge samples is caught the same way, because the indication outlasts it. The one
+exception is a memory write that reached an SRAM just before the reset. The SRAM keeps it, although the answer is RESET,
+so firmware repeats such a write, which does no harm. A request that reaches the node less than eight ``ring_clk``
+cycles after the core leaves its last reset may still be answered with RESET. Any later one is performed.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

@@ -275,3 +275,38 @@ beside the ungated one, and of the snapshot and log through a core reset, agreed
        into the log's two request sources, and the reset state into the core reset synchronizer.
      - The specification now says so. ``scan_shift_return`` covers the return edge at each wrapper (``make
        sram-gating-gate-bench``). The later edges need the whole core, and no run covers them
+
+Reset indication handshake
+--------------------------
+
+The reset indication between the core and the ring node was worked through again for two core resets in a row, with
+the second one starting while the node's acknowledge of the first was still high. A sweep of the second reset's start
+in ``clk`` steps against the timing of a register write found the case below in about one combination in forty on the
+RTL of release 1.4. The ring node's own handshakes were checked for the same fault, an answer taken from the other side
+without having seen it return to its idle value, and none was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - serious
+     - The core clears its reset indication on any high synchronized acknowledge. The node holds its acknowledge for
+       about three ``ring_clk`` edges after the indication falls, so a second core reset that ends inside that window
+       is cleared on its first edge out of reset by the old acknowledge. The node then either never sees the second
+       indication, and a request that it held across the reset is performed after it and answered OK, or sees it only
+       after it has raised a request that the core accepts, and the write is performed although it is answered RESET.
+       A pulse shorter than three edges can leave the node waiting for an acknowledge until a ring reset.
+     - The indication follows a four-phase handshake. A core reset marks the indication as owed. The core raises it
+       only while the acknowledge is low, lowers it on the acknowledge once out of reset, and accepts no request while
+       it is owed. A reset that comes while an old acknowledge is high raises the indication once that acknowledge has
+       fallen (release 1.5, ``eco/handshake.patch``).
+     - ``test=reset_pair``: 366 pairs of core resets of eight and three edges, the second started at every ``clk``
+       edge from 0 to 60 cycles after the first, with a write of ``MU_SHIFT`` taken by the node 0 to 5 ``ring_clk``
+       cycles after the first reset. It fails on the 1.4 RTL (``make handshake-reset-pair-1.4``), and the planted
+       fault ``dr27_indication_on_old_acknowledge`` fails it

@@ -499,3 +499,15 @@ logic draw less than those of 1.3.
    * - Total
      - 108.95
      - 66.64
+
+Release 1.5 as an ECO on 1.4
+----------------------------
+
+Release 1.5 keeps the routed 1.4 layout and every cell in it (``eco/handshake.tcl``). Its change to the reset
+indication needs one flop and five gates, which the ECO places in free sites within 1.5 um of the indication register
+in the core register block. The flop is clocked from that register's leaf and takes its scan enable, and it is stitched
+into the chain right after it, so chain 2 holds 1,679 flops. The gates of the indication and of the arming keep their
+places and are rewired, and the indication register keeps its place under its new name. The six new nets and seven
+of the eight nets whose pins changed have new wires, no other net's wiring changed, and no cell of 1.4 moved or changed
+size (``build/handshake/reports/changes.rpt``, r36).
+

@@ -11,7 +11,8 @@ Views
 ``make views`` builds the hand-off views of release 1.0 from its routed database into ``build/coypu_rcb/views/``,
 ``make overrange-views`` those of release 1.1 from the ECO'd database into ``build/overrange/views/``, ``make
 lowpower-views`` those of release 1.2 into ``build/lowpower/views/``, ``make fast-views`` those of release 1.3
-into ``build/fast/views/``, and ``make sram_gating-views`` those of release 1.4 into ``build/sram_gating/views/``:
+into ``build/fast/views/``, ``make sram_gating-views`` those of release 1.4 into ``build/sram_gating/views/``, and
+``make handshake-views`` those of release 1.5 into ``build/handshake/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +24,9 @@ into ``build/fast/views/``, and ``make sram_gating-views`` those of release 1.4 
    * - Abstract
      - ``coypu_rcb.lef``
    * - Timing, slow corner (SS, 0.63 V, 100 C)
-     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1 to 1.3)
+     - ``coypu_rcb_ss.lib`` (1.0, func), ``coypu_rcb_func_ss.lib`` and ``coypu_rcb_shift_ss.lib`` (1.1 to 1.5)
    * - Timing, fast corner (FF)
-     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1 to 1.3)
+     - ``coypu_rcb_ff.lib`` (1.0, func), ``coypu_rcb_func_ff.lib`` and ``coypu_rcb_shift_ff.lib`` (1.1 to 1.5)
    * - Netlist
      - ``coypu_rcb.v``
    * - Parasitics
@@ -46,10 +47,10 @@ the delivered netlist and parasitics. The view fails on any warning or error whi
 matches nothing, and on any worst slack at SS or FF that differs from that of the source constraints on the layout.
 
 The abstract and the timing views are also kept under version control, those of 1.0 in ``views/``, those of 1.1 in
-``views/overrange/``, those of 1.2 in ``views/lowpower/``, those of 1.3 in ``views/fast/`` and those of 1.4 in
-``views/sram_gating/``. ``make views-update``, ``make overrange-views-update``, ``make lowpower-views-update``, ``make
-fast-views-update`` and ``make sram_gating-views-update`` copy them there from the build, and sign-off compares a clean rebuild with them, so run
-them whenever a layout changes.
+``views/overrange/``, those of 1.2 in ``views/lowpower/``, those of 1.3 in ``views/fast/``, those of 1.4 in
+``views/sram_gating/`` and those of 1.5 in ``views/handshake/``. ``make views-update`` and the ``-views-update`` target
+of each release copy them there from the build, and sign-off compares a clean rebuild with them, so run them whenever a
+layout changes.
 
 Changes from release 1.0 to 1.1
 -------------------------------
@@ -107,6 +108,49 @@ level without a change to your floorplan or wiring.
      - 97.2 mW on the workload against 104.9 mW (estimates, r21 and r15), 7.7 mW less for each of the four
        instances: clock network 6.96 against 8.15 mW, registers 18.86 against 24.97 mW, logic 16.43 against 16.85 mW,
        SRAMs 54.97 mW in both
+
+Changes from release 1.4 to 1.5
+-------------------------------
+
+Release 1.5 is the routed 1.4 layout with a four-phase reset indication between the core and its ring node, added by
+an ECO of six cells. The ports, pins, abstract, function at the data ports and port budgets are those of 1.4, so it
+takes the place of 1.4 at the top level with new timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Core reset indication
+     - Releases 1.0 to 1.4 clear the indication on any high acknowledge. A second core reset that ends while the node
+       still acknowledges the first one's indication, up to about six ``ring_clk`` cycles after the first reset, is
+       then cleared at once. A write whose header the node took before that reset can be performed after it and
+       answered OK, or performed and answered RESET, and a reset shorter than three edges can leave the register port
+       without answers until a ring reset. With those releases, start a core reset only after a register access has
+       been answered OK since the last one, or at least eight ``ring_clk`` cycles after it ends. Release 1.5 handles
+       any sequence of resets that keeps that rule (see "Core reset alone" in :doc:`specification`)
+   * - RESET answers
+     - A request that reaches the node less than eight ``ring_clk`` cycles after the core leaves its last reset may
+       still be answered RESET, as in 1.4. Any later one is performed
+   * - Power
+     - 66.64 mW on the workload, as for 1.4 (estimate, r36): clock network 7.90 mW, registers 25.26 mW, logic
+       17.93 mW and SRAMs 15.55 mW. IR drop 1.67% on VDD and 1.53% on VSS
+   * - Timing views
+     - ``views/handshake/``, with the pins and arcs of 1.4 and values that differ from those of 1.4 by at most
+       0.1 ps at the ports (``make handshake-port-timing``, r36). The mean clock arrival at the registers is that of
+       1.4, 214.8 ps at SS and 135.7 ps at FF
+   * - Pins and abstract
+     - None. The 1.5 LEF equals that of 1.4 but for its first comment line, and sign-off's frozen check holds the die,
+       pin shapes, pin order, ports, placement, clock tree and the M8 and M9 mesh to the routed 1.4 layout, but for the
+       new flop and the renamed register
+   * - Netlist and layout
+     - The 1.4 layout with one flop and five gates beside the reset indication register, which is renamed
+       ``u_registers.reset_indication$_DFFE_PP_`` since it lost its synchronous reset. No cell of 1.4 moved or changed
+       size
+   * - Scan
+     - The new flop stands in chain 2 right after the indication register, so chain 2 holds 1,679 flops and its output
+       is now the inverse of its input. The other seven chains are those of 1.4, and patterns need changing for chain 2
+       alone
 
 Changes from release 1.3 to 1.4
 -------------------------------

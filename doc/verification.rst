@@ -527,6 +527,39 @@ Weaknesses of this bench:
   a core reset is not simulated here, and rests on the top-level testbench and the units' RTL.
 - The shift stimulus is random and not the order of the real chains.
 
+Reset indication of release 1.5
+-------------------------------
+
+Release 1.5 changes the core's reset indication and adds one run to the testbench, in one patch
+(``eco/handshake.patch``, applied after the patches of 1.1 and 1.4 to a copy in ``build/handshake/src``).
+``test=reset_pair`` applies 366 pairs of core resets. The first lasts eight ``clk`` edges and starts on a varied ``clk``
+edge after a ``ring_clk`` falling edge. The second lasts three edges and starts 0 to 60 ``clk`` cycles after the first
+ends, at every cycle. The header of a write of ``MU_SHIFT`` reaches the node at the ``k``-th ``ring_clk`` rising edge
+after the first falling edge that follows the first reset, for ``k`` from 0 to 5, so each start of the second reset
+meets six timings of the write. After each pair ``MU_SHIFT`` is read back, and the run fails on:
+
+- a write that gets no response, or a status other than OK and RESET;
+- a write answered RESET whose header came eight ``ring_clk`` cycles or more after the core left the reset that the
+  answer follows;
+- a write answered RESET after which ``MU_SHIFT`` is not 0;
+- a write answered OK after which ``MU_SHIFT`` holds the written value although the node took its header before the
+  second reset ended, since the request was then open across that reset;
+- a write answered OK after which ``MU_SHIFT`` reads 0 although the node took its header after the second reset began.
+
+On the patched RTL the run passes at 645 and 678 ps with the ``ring_clk`` offsets of 0.25, 2 and 6.131 ns, together
+with ``test=core_reset`` (``make handshake-reset-pair``, r36). Of the 366 writes 239 to 249 are answered RESET, none of
+them later than 36.8 ns after the core left its last reset. The same testbench on the RTL of release 1.4 fails at both
+periods (``make handshake-reset-pair-1.4``, r36), with writes answered RESET that were performed and writes open across
+the second reset performed after it and answered OK. The two DR-14 faults are planted again on the new code
+(``tests/faults/handshake/``), and the fault of release 1.4 is planted as ``dr27_indication_on_old_acknowledge``, which
+only ``test=reset_pair`` catches.
+
+The bound of eight ``ring_clk`` cycles in the specification still holds. A core reset that meets an old acknowledge
+raises its indication at most three ``ring_clk`` cycles and three ``clk`` cycles after its start, once the node has seen
+the earlier indication fall. The node then needs at most three more ``ring_clk`` cycles to acknowledge it, and a
+request whose header it takes after the core has lowered the indication is performed. A header answered RESET therefore
+comes less than six ``ring_clk`` cycles and six ``clk`` cycles after the core leaves its last reset, 64 ns at 645 ps.
+
 Sign-off
 --------
 
@@ -567,8 +600,8 @@ What is not run
   metal and vias to the cells' pins and extracted no devices.
 - The timing views of 1.0 hold the func mode only, and shift mode is timed in its sign-off alone. Releases 1.1 to 1.3
   have views of both modes.
-- CI runs release 1.3 only. The rebuilds of releases 1.0 to 1.2, their own checks and the testbench runs across the
-  ``TAPS`` range on the 1.0 sources run in ``make signoff``.
+- CI runs release 1.5 only, with the 1.4 layout that its ECO starts from. The rebuilds of releases 1.0 to 1.3, their
+  own checks and the testbench runs across the ``TAPS`` range on the 1.0 sources run in ``make signoff``.
 - The sweep of the ring-timed runs across core periods (``make fast-bench-periods``) runs on the RTL with one seed,
   and neither CI nor ``make signoff`` repeats it.
 - ``make overrange-bench-range`` runs the same three runs as for 1.0 at ``TAPS`` = 3 and 8. All eleven runs of the

@@ -380,3 +380,14 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 88,225 placed (1.4)
      - 27,958 (die)
      - r35_release_1_4_run.rst
+   * - r36
+     - release 1.5: a fresh layout stopped in recovery at +10.3 ps (flow), then the ECO of six cells on the routed 1.4
+       layout and its whole sign-off: SIGNOFF PASS, 31 passed
+     - +12.4
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 71,702 synthesized (proofs only), 88,231 placed
+     - 27,958 (die)
+     - r36_handshake_eco.rst

@@ -4,11 +4,68 @@ COYPU-RCB is the two-subband recombiner and adaptive equalizer of a wideband osc
 ASAP7 hard macro. Each of its two subbands arrives as one complex 12-bit sample a cycle, passes through a complex
 equalizer of seven taps, a quarter-band interpolator and a constant mixer, and the real parts sum into four 14-bit output
 samples a cycle. An update engine trains the equalizer taps by exact normalized LMS over captured records, one update per
-reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and releases 1.3 and 1.4 are the 1.55 GHz speed grade (645 ps).
-Release 1.4 holds about 88,200 placed cells and ten SRAM macros, and the digitizer ASIC carries four instances on one
-register ring.
+reference sample. Releases 1.0 to 1.2 run at 1.475 GHz (678 ps), and releases 1.3 to 1.5 are the 1.55 GHz speed grade
+(645 ps). Release 1.5 holds about 88,200 placed cells and ten SRAM macros, and the digitizer ASIC carries four
+instances on one register ring.
 
-![Placed cells of coypu_rcb release 1.4 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_sram_gating.png)
+![Placed cells of coypu_rcb release 1.5 coloured by unit, with the SRAM row along the south edge, the pins on the west, east and south edges, and the keep-out as the empty square](doc/layout_handshake.png)
+
+Release 1.5 is release 1.4 with a four-phase reset indication between the core and its ring node. Releases 1.0 to
+1.4 carry a fault there: the core clears its indication on any high acknowledge, so a second core reset that ends while
+the node still acknowledges the first one is cleared by that old acknowledge. A write open across that reset can then
+be performed after it and answered OK, or be performed and answered RESET, and a reset pulse shorter than three edges
+can leave the register port without answers until a ring reset. In 1.5 a core reset marks the indication as owed, the
+core raises it only while the acknowledge is low and accepts no request until the node has acknowledged it
+(`eco/handshake.patch`, applied after the patches of 1.1 and 1.4). The testbench's new `test=reset_pair` run fails on
+the 1.4 RTL and passes on 1.5 (r36). The 1.5 block is the routed 1.4 layout with one flop and five gates added by an
+ECO (`eco/handshake.tcl`), so its pins, abstract, port timing, margins and power are those of 1.4. On releases 1.0 to
+1.4, firmware must start a core reset only after a register access has been answered OK since the last one, or at
+least eight ring clock cycles after it ends (`doc/integration.rst`).
+
+**Release 1.5 is signed off.** It is commit a1bbdc2. In a clean clone with an empty build folder, `make
+handshake-signoff SIGNOFF_FLAGS=--release` rebuilt the 1.4 layout that the ECO starts from and the 1.5 layout, each
+routed DEF bit for bit its released one (`eco/release_1.4.md5`, `eco/release_1.5.md5`), ran every own check of 1.5,
+and ended (r37):
+
+    SIGNOFF PASS coypu_rcb_handshake: 31 passed; not applicable: lock, antenna, levels
+
+The clone had no locked files beside it, and `signoff lock` passed in the work tree. The sign-off configuration holds
+1.5 to the locked limits and clone list of 1.4. Releases 1.0 to 1.3 were not rebuilt for 1.5; their last release run
+is r35.
+
+Release 1.4 (commit 3e602e9) stays released and signed off (r35). Release 1.3.1 (commit da158e1) stays released and
+signed off as the 1.55 GHz grade with free SRAM clocks (r31). Release 1.3 (commit 58fed77) is superseded by 1.3.1 and
+was not signed off. Release 1.2 (commit e63f280), release 1.1 (commit 0d20973) and release 1.0 (commit 9ea4735) stay
+released and signed off, and passed again in r35. All of them carry the reset indication fault that 1.5 mends.
+
+## Targets and results of release 1.5 (runs r36 and r37, the 1.4 layout of r33 with the ECO of r36)
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, func and shift, SS with 5% OCV | 0 ps at 645 ps (hand-off: +10 ps) | +12.4 ps (func SS), +533.7 ps (shift SS), as in 1.4 | r36, sign-off |
+| Hold, SS, TT and FF | 0 ps (hand-off: +8 ps at FF) | +12.8 ps (FF, both modes), +26.5 ps (TT), +39.4 ps (SS) | r36, sign-off |
+| Power on the workload | at most 80.0 mW | 66.64 mW, estimate: clock network 7.90, registers 25.26, logic 17.93, SRAMs 15.55 mW, as in 1.4 | r36, sign-off |
+| Reset pairs | every write answered, none performed after a reset it was open across or when answered RESET | 366 of 366 pairs at 645 and 678 ps and three ring clock offsets; on the 1.4 RTL 14 misses at 645 ps and 20 at 678 ps | r36, `make handshake-reset-pair`, `make handshake-reset-pair-1.4` |
+| RESET answers after a core reset | header less than eight ring clock cycles after the last reset | at most 36.8 ns (3.7 cycles) in the reset pair runs | r36 |
+| Testbench at 645 ps | every run passes, on the RTL and both netlists | 12 of 12 runs, 16 of 16 bench items, 24 of 24 gate-level items | r36, sign-off |
+| Latency, input to output port register | at most 16 cycles, equal for all phases | 14 cycles | r36, testbench in sign-off |
+| Update interval | at most 16 cycles (loop at most 15) | 13 cycles | r36, testbench in sign-off |
+| 128 updates of a record | at most 2,048 cycles | 1,697 cycles | r36, testbench in sign-off |
+| Coverage, lines and branches | 90% | 99.0%, 97.6% | r36, sign-off |
+| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | r36, sign-off |
+| Planted faults caught | all | 24 of 24, `dr27_indication_on_old_acknowledge` by `test=reset_pair` | r36, sign-off |
+| Static IR drop | 3% per rail | 1.67% VDD, 1.53% VSS (estimate) | r36, sign-off |
+| SLVT cells | at most 32% | 16.6% | r36, own check |
+| Register fanout after placement | at most 24 | 24 | r36, own check |
+| Size of the ECO | 12 cells, 30 nets (derived in the sign-off configuration) | 6 cells added and 1 renamed (sign-off counts 7), 13 nets rerouted; no cell of 1.4 moved or resized | r36, sign-off and `eco/layout_changes.py` |
+| Frozen 1.4 layout | pins, pin order, outline, placement, ports, clock tree, V7 to M9 | unchanged but for the new flop and the renamed register; the LEF equals 1.4's but for its header | r36, sign-off |
+| Scan chains | 8, lengths within 10% | 1,677 to 1,679 flops, all shift in simulation | r36, own check |
+| Equivalence with the patched RTL | proved | synthesized and routed netlists proved | r36, own check and sign-off |
+| Router violations, DRC, LVS | none | none | r36, sign-off |
+| Release run | SIGNOFF PASS with `--release` from a clean checkout | 1.5 passes, the DEFs of 1.4 and 1.5 bit for bit | r37 |
+| Size | about 80,000 placed cells | 88,231 placed; the resynthesized netlist of the proofs holds 71,702 cells and is not laid out | r36, sign-off |
+
+Power and IR drop rest on the SRAMs' typical-only timing and power views, so they are estimates.
 
 Release 1.4 is release 1.3 with each SRAM clocked only in the cycles in which it is enabled. A clock gate in each
 memory wrapper passes the macro's clock edge only when the registered request enable is high, and holds the macro off
@@ -33,10 +90,6 @@ releases, each routed DEF bit for bit its released one (1.4's held to
 
 The clone had no locked files beside it, and `signoff lock` passed in the work tree. The CI command passed on a clean
 checkout of the same commit with an empty HOME in 24 minutes, with the 1.4 flow and its own checks.
-
-Release 1.3.1 (commit da158e1) stays released and signed off as the 1.55 GHz grade with free SRAM clocks (r31).
-Release 1.3 (commit 58fed77) is superseded by 1.3.1 and was not signed off. Release 1.2 (commit e63f280), release 1.1
-(commit 0d20973) and release 1.0 (commit 9ea4735) stay released and signed off, and passed again in r35.
 
 ## Targets and results of release 1.4 (commit 3e602e9, runs r32 to r35, layout of r33)
 
@@ -133,6 +186,20 @@ Power and IR drop rest on the SRAMs' typical-only timing and power views, so the
 
 ## What is closed and open
 
+Release 1.5 closes the reset indication fault of every earlier release (DR-27) and keeps the layout, margins and power
+of 1.4. A first attempt laid the patched netlist out afresh with the flow of 1.4, and its routed setup slack came to
+1.3 ps before the threshold steps and 10.3 ps after them, under the recovery's 15 ps margin, so the recovery stopped
+(r36). The ECO on the routed 1.4 layout then kept 1.4's +12.4 ps. The patched RTL synthesizes to 71,702 cells against
+75,555 for 1.4, since synthesis maps the whole design anew, and that netlist serves only the equivalence proofs.
+
+What 1.5 leaves open:
+
+- It keeps what 1.4 leaves open, listed below.
+- The reset pair run starts the second reset up to 60 cycles after the first. The bound of eight ring clock cycles
+  after a reset is derived for any start (`doc/verification.rst`), and a sweep of the second reset's start up to 150
+  cycles was run once outside the testbench's committed range (r36).
+- The reset pair run covers one write in each pair, and no run puts a memory access or a command across two resets.
+
 Release 1.4 meets its power goal with 13.4 mW to spare and keeps every margin of 1.3 (r34). Its layout took seven
 attempts (r33): the synthesized gate was too weak for the 25 fF macro clock pin, so the flow swaps in a four-fold SLVT
 gate; the later macro clock asked for more hold delay at the macro inputs, and 14 hold buffers on the shared bank
@@ -203,7 +270,8 @@ command cover is in `doc/verification.rst`.
 
 Cell counts name their source: sign-off's `synth_cells` counts the standard cells of the synthesized netlist, its
 `logic_cells` leaves out buffers and ties, and its `placed_cells` counts the routed layout without fill, decap and tap
-cells. For release 1.4 (r34) these are 75,555, 75,424 and 88,225, for release 1.3 (r26) 74,170, 74,072 and 86,289, for release 1.2 (r21) 74,170, 74,072 and 88,660, for
+cells. For release 1.5 (r36) these are 71,702 and 71,395 for the resynthesized netlist of the proofs and 88,231 for the
+layout, for release 1.4 (r34) 75,555, 75,424 and 88,225, for release 1.3 (r26) 74,170, 74,072 and 86,289, for release 1.2 (r21) 74,170, 74,072 and 88,660, for
 release 1.1 (r15) 74,170, 74,072 and 83,441, and for release 1.0 (r10 and r11) 73,311, 73,238 and 82,945.
 
 ## Using the repository
@@ -214,11 +282,16 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, on release 1.4: the gated copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps, testbench runs at `TAPS` = 3 and 8, the unit bench of the gated wrappers, the flow through routing, recovery and GDS, the early sign-off, and every own check of the layout with the equivalence proof. The rebuilds of releases 1.0 to 1.3 run in `make signoff` |
+| `make ci` | The test command, on release 1.5: the copy's model check, cases, four-state runs and sign-off of its RTL and testbench with coverage and mutants at 645 ps, testbench runs at `TAPS` = 3 and 8, the unit bench of the gated wrappers, the 1.4 flow through routing, recovery and GDS, the 1.5 ECO on it, the early sign-off, and every own check of the layout with the equivalence proofs and the rebuilt 1.4 DEF. The rebuilds of releases 1.0 to 1.3 run in `make signoff` |
 | `make gds` | Synthesis, floorplan, placement with register cloning, clock tree, routing and GDS in `build/coypu_rcb/` |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and stand-alone SDC of each mode |
 | `make views-update` | Copies the LEF and both Liberty views into `views/`, which sign-off compares with a clean rebuild |
-| `make signoff` | The whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 1.4 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off of releases 1.0 to 1.5 from a clean checkout, each after its views and own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handshake-gds` | Release 1.5: the copy with the three patches in `build/handshake/src`, its synthesis for the proofs, the ECO on the routed 1.4 database (edit, route, fill) and the final GDS in `build/handshake/` |
+| `make handshake-views`, `make handshake-checks`, `make handshake-signoff` | Release 1.5 hand-off views (`handshake-views-update` copies the LEF and Liberty into `views/handshake/`), its own checks with the rebuilt DEFs of 1.4 and 1.5 against `eco/release_1.4.md5` and `eco/release_1.5.md5`, and its whole sign-off |
+| `make handshake-function` | Sign-off of the 1.5 RTL and testbench at 645 ps with coverage and mutants |
+| `make handshake-reset-pair`, `make handshake-reset-pair-1.4` | The reset pair, core reset and ring reset runs of the 1.5 copy at 645 and 678 ps from three ring clock offsets, and the reset pair run of its testbench on the 1.4 RTL, which must fail |
+| `make handshake-power`, `make handshake-clock-spread`, `make handshake-port-timing`, `make handshake-pictures` | Power by group and kind, clock arrival over the taps and port registers, port timing of the views, and the layout picture, for release 1.5 |
 | `make sram_gating-gds` | Release 1.4: the copy with both patches in `build/sram_gating/src`, its synthesis, the flow of 1.3 with the pins of 1.3 and the macro clock gates beside their macros, slew repair and recovery, and GDS in `build/sram_gating/` |
 | `make sram_gating-views`, `make sram_gating-checks` | Release 1.4 hand-off views (`sram_gating-views-update` copies the LEF and Liberty into `views/sram_gating/`) and its own checks, as for 1.3, with the rebuilt DEF against `eco/release_1.4.md5` |
 | `make sram_gating-function` | Sign-off of the gated RTL and testbench at 645 ps with coverage and mutants |
@@ -261,16 +334,17 @@ during a sign-off run leaves that run's inputs alone. `build/` may be a link to 
 | `doc/` | Specification, interface, floorplan and clocking, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file, and the SRAM models in `rtl/models/` |
 | `model/` | Bit-exact reference model in Python and its self-check |
-| `tb/`, `tests/` | Top-level testbench, the list of open items (`tb/pending`), its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`) |
+| `tb/`, `tests/` | Top-level testbench, the list of open items (`tb/pending`), its case generator, the generated cases and the planted faults (those of 1.1 in `tests/faults/overrange/`, those of 1.5 in `tests/faults/handshake/`) |
 | `constraints/` | SDC of the func and shift modes, and the flow's own SDC, with those of release 1.3 at 645 ps named `coypu_rcb_fast_*` |
 | `flow/` | Flow settings and the floorplan, macro, pin, grid, cloning, scan, clock-tree, view and check scripts, with the settings that releases 1.2 and 1.3 share in `flow/derivative.mk`, those of release 1.2 in `flow/lowpower.mk` and its hooks and recovery stage in `flow/lowpower/`, those of release 1.3 in `flow/fast.mk` and `flow/fast/`, and those of release 1.4 in `flow/sram_gating.mk` and `flow/sram_gating/` |
 | `scripts/` | Own checks (floorplan, flow results, scan shift, cell mix and fanout, four-state run, TAPS range) and report helpers |
-| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/`, of 1.2 in `views/lowpower/`, of 1.3 in `views/fast/` and of 1.4 in `views/sram_gating/` |
+| `views/` | Committed abstract and timing views of 1.0, generated by `make views`, of 1.1 in `views/overrange/`, of 1.2 in `views/lowpower/`, of 1.3 in `views/fast/`, of 1.4 in `views/sram_gating/` and of 1.5 in `views/handshake/` |
 | `derivative/` | Make rules shared by the releases after 1.0: the stages of a release laid out afresh, the hand-off views, and the own checks and sign-off, which each release fills in with its settings |
-| `eco/` | The patches on the 1.0 sources (the overrange flags of 1.1 and the macro clock gates of 1.4), the make rule of a patched copy, the 1.1 ECO script and its make stages, the settings of its views and checks, and the sums of every released routed DEF |
+| `eco/` | The patches on the 1.0 sources (the overrange flags of 1.1, the macro clock gates of 1.4 and the reset indication of 1.5), the make rule of a patched copy, the ECO scripts of 1.1 and 1.5, the make stages and the settings of the views and checks of 1.1, the change count of an ECO, and the sums of every released routed DEF |
 | `lowpower/` | Release 1.2: the settings of its stages, views, own checks and sign-off, and its gating survey |
 | `fast/` | Release 1.3: the settings of its stages, views, own checks and sign-off, its design description at 645 ps, budget and port timing |
 | `sram_gating/` | Release 1.4: its gated copy, the settings of its stages, views, own checks and sign-off, and its macro reports, unit bench and enabled-cycle count |
-| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of 1.4, the locked limits and the lists of cloned registers |
+| `handshake/` | Release 1.5: its copy, synthesis, ECO stages, views, own checks, reset pair runs and sign-off |
+| `signoff/` | Sign-off configurations of 1.0, of the 1.1 ECO, of 1.2, of 1.3, of 1.4 and of the 1.5 ECO, the locked limits and the lists of cloned registers |
 | `tools/` | Everything that names a tool of the flow |
 | `runs/` | Run table and a record of each run that decided something |

@@ -85,7 +85,7 @@ $(HANDSHAKE_RESULTS)/6_final.gds: $(HANDSHAKE_STAMPS)/final.hash
 
 # Count what the ECO changed against the 1.4 layout, and stop if it moved, removed or resized a cell of the start. The
 # indication register keeps its place and master under the name that synthesis now gives it.
-$(HANDSHAKE)/final.def: $(HANDSHAKE_RESULTS)/6_final.gds eco/layout_changes.py
+$(HANDSHAKE)/final.def: $(HANDSHAKE_RESULTS)/6_final.gds $(SRAM_GATING)/final.def eco/layout_changes.py
 	$(PYTHON) eco/layout_changes.py --start $(SRAM_GATING)/final.def --final $(HANDSHAKE_RESULTS)/6_final.def \
 	  --renamed $(HANDSHAKE_ECO)/renamed_cells.txt --report $(HANDSHAKE)/reports/changes.rpt
 	@$(UPDATE_COPY) $(HANDSHAKE_RESULTS)/6_final.def $@

@@ -392,8 +392,8 @@ layout) unless the row names another source. Synthesis's own report counts the t
      - 27,958 (die)
      - r36_handshake_eco.rst
    * - r37
-     - release run of 1.5 from a clean clone of a1bbdc2: the 1.4 and 1.5 DEFs bit for bit, SIGNOFF PASS with
-       --release
+     - release run of 1.5 from a clean clone of a1bbdc2, resumed at 1212244: the 1.4 and 1.5 DEFs bit for bit,
+       SIGNOFF PASS with --release
      - +12.4
      - 0
      - +12.8

@@ -32,3 +32,23 @@ four-state runs). The sign-off ended:
 Its figures equal those of r36, which the record check compared with ``runs/signoff.csv``. The clone had no locked
 files beside it, so lock was not applicable there; ``signoff lock`` passes in the work tree. Releases 1.0 to 1.3 were
 not rebuilt in this run, and no sign-off of 1.4 ran in it: 1.4 is held to its released DEF as the ECO's start.
+
+The CI command then failed on a clean clone of 5ddb5fe after 11.6 minutes, since its targets build 1.5 before its
+checks and the change count of 1.5 ran before the rebuilt 1.4 DEF that it reads existed:
+
+.. code-block:: text
+
+   layout_changes: FAIL: [Errno 2] No such file or directory: 'build/sram_gating/final.def'
+
+The release run had built that DEF first only because of the order of its targets. Commit 1212244 makes the count wait
+for it. The same clone, after ``git pull`` to 1212244, ran the release target again with the sign-off on eight
+threads from 05:34 to 06:02. Every stage whose inputs were unchanged was kept, both DEFs matched again, and it ended:
+
+.. code-block:: text
+
+   PASS  faults       24 of 24 items passed, 454 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS coypu_rcb_handshake: 31 passed; not applicable: lock, antenna, levels
+
+The CI command passed on a clean clone of 1212244 with an empty HOME in 15.1 minutes, run beside that resumed release
+run.

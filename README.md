@@ -22,16 +22,16 @@ ECO (`eco/handshake.tcl`), so its pins, abstract, port timing, margins and power
 1.4, firmware must start a core reset only after a register access has been answered OK since the last one, or at
 least eight ring clock cycles after it ends (`doc/integration.rst`).
 
-**Release 1.5 is signed off.** It is commit a1bbdc2. In a clean clone with an empty build folder, `make
-handshake-signoff SIGNOFF_FLAGS=--release` rebuilt the 1.4 layout that the ECO starts from and the 1.5 layout, each
-routed DEF bit for bit its released one (`eco/release_1.4.md5`, `eco/release_1.5.md5`), ran every own check of 1.5,
-and ended (r37):
+**Release 1.5 is signed off.** It is commit 1212244. In a clean clone with an empty build folder, `make
+handshake-signoff SIGNOFF_FLAGS=--release`, started at a1bbdc2 and resumed at 1212244 after a fix to a make
+dependency that CI found, rebuilt the 1.4 layout that the ECO starts from and the 1.5 layout, each routed DEF bit for
+bit its released one (`eco/release_1.4.md5`, `eco/release_1.5.md5`), ran every own check of 1.5, and ended (r37):
 
     SIGNOFF PASS coypu_rcb_handshake: 31 passed; not applicable: lock, antenna, levels
 
-The clone had no locked files beside it, and `signoff lock` passed in the work tree. The sign-off configuration holds
-1.5 to the locked limits and clone list of 1.4. Releases 1.0 to 1.3 were not rebuilt for 1.5; their last release run
-is r35.
+The clone had no locked files beside it, and `signoff lock` passed in the work tree. The CI command passed on a clean
+checkout of 1212244 with an empty HOME in 15 minutes. The sign-off configuration holds 1.5 to the locked limits and
+clone list of 1.4. Releases 1.0 to 1.3 were not rebuilt for 1.5; their last release run is r35.
 
 Release 1.4 (commit 3e602e9) stays released and signed off (r35). Release 1.3.1 (commit da158e1) stays released and
 signed off as the 1.55 GHz grade with free SRAM clocks (r31). Release 1.3 (commit 58fed77) is superseded by 1.3.1 and

@@ -128,7 +128,8 @@ takes the place of 1.4 at the top level with new timing views.
        answered OK, or performed and answered RESET, and a reset shorter than three edges can leave the register port
        without answers until a ring reset. With those releases, start a core reset only after a register access has
        been answered OK since the last one, or at least eight ``ring_clk`` cycles after it ends. Release 1.5 handles
-       any sequence of resets that keeps that rule (see "Core reset alone" in :doc:`specification`)
+       any sequence of core resets that each last at least three ``clk`` edges (see "Core reset alone" in
+       :doc:`specification`)
    * - RESET answers
      - A request that reaches the node less than eight ``ring_clk`` cycles after the core leaves its last reset may
        still be answered RESET, as in 1.4. Any later one is performed
